@@ -1,0 +1,643 @@
+Omegna-ACQ specification
+========================
+
+Omegna-ACQ finds the code phase and carrier frequency of a land-mobile satcom
+signal again after a long blockage. It captures a snapshot of 4-bit I/Q samples
+from the terminal's ADC, replays it through a bank of correlator lanes,
+transforms each lane's partial sums with a 16-point FFT and accumulates bin
+magnitudes into a grid of 512 code phases by 16 frequency bins. The eight
+strongest cells are checked again on a newer snapshot before LOCK is raised.
+
+The chip is built in IHP SG13G2 with a 100 MHz core clock and six SRAMs, in the
+QFN-64 pinout of the previous part. It is implemented and signed off as one
+flat level named ``omegna_acq``. Ports, registers and the SPI frame are given
+in the interface specification. This document gives the behaviour that the
+reference model, the RTL and the testbench share, and the physical plan.
+
+We keep every number that verification needs in this document once. The
+reference model under ``model/`` implements the arithmetic below bit for bit.
+
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``adc_frontend``
+     - adc_clk
+     - Pad capture, decimator, requantizer, packer, snapshot write port,
+       sample counter, drop counter, lock-time capture
+   * - ``snapshot_buffer``
+     - both
+     - Two ``snap_ram`` (RM_IHPSG13_2P_1024x32_c2_bm_bist), buffer records,
+       ownership toggles
+   * - ``replay``
+     - core_clk
+     - Reads the owned snapshot, one word every four cycles, one sample a cycle
+   * - ``carrier_nco``
+     - core_clk
+     - 32-bit phase accumulator, sine/cosine table, carrier wipe
+   * - ``code_gen``
+     - core_clk
+     - Gold code generator, code delay line, pass start state
+   * - ``corr_bank``
+     - core_clk
+     - LANES ``corr_lane`` instances, broadcast registers, dump chain
+   * - ``psum_buffer``
+     - core_clk
+     - Two ``psum_ram`` (RM_IHPSG13_1P_512x32_c2_bm_bist), ping-pong by
+       coherent interval
+   * - ``fft16``
+     - core_clk
+     - Pipelined radix-2\ :sup:`2` 16-point FFT, one point a cycle
+   * - ``bin_magnitude``
+     - core_clk
+     - Envelope estimate, scaling and saturation to 16 bits
+   * - ``grid_accum``
+     - core_clk
+     - Two ``grid_ram`` (RM_IHPSG13_1P_1024x64_c2_bm_bist), read-modify-write,
+       saturating add, threshold compare, host read port
+   * - ``peak_sort``
+     - core_clk
+     - The eight strongest flagged cells
+   * - ``search_ctrl``, ``verify_seq``
+     - core_clk
+     - Pass sequencing, buffer ownership, verification, LOCK and IRQ events
+   * - ``spi_slave``
+     - spi_sclk
+     - SPI mode 0 framing and the transfer handshake to the core
+   * - ``reg_file``
+     - core_clk
+     - Control, status and result registers
+   * - ``reset_ctrl``, ``clock_ctrl``
+     - all
+     - Reset synchronizers, test clock muxes, clock gate
+
+The sizing parameter is LANES, the number of correlator lanes. The accepted
+range is 24 to 32, and the choice is recorded in the section Size and LANES.
+
+Kit cells stay behind the wrappers ``snap_ram``, ``psum_ram``, ``grid_ram``,
+``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2), ``sync_2ff`` and
+``reset_sync``. Every SRAM ties A_DLY and B_DLY to 1 and its BIST inputs to 0.
+
+
+Sample path
+-----------
+
+Capture and decimation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pad capture registers sample ``adc_valid``, ``adc_i`` and ``adc_q`` on
+every rising edge of adc_clk. ``adc_i`` and ``adc_q`` are two's complement.
+Capture edge 0 is the first adc_clk edge at which the ADC front end is out of
+reset, and the raw sample of edge e is the pad value sampled there.
+
+The decimation ratio is R = 2\ :sup:`DECIM` (R = 1, 2, 4 or 8). Decimated
+period t covers the raw samples of edges tR to tR + R - 1, whatever
+``adc_valid`` was. Its sample is the sum of the R raw I values and the sum of
+the R raw Q values (11-bit two's complement), and it is valid only if all R raw
+samples were valid.
+
+The sample counter is the period index t, 32 bits wide, and wraps. It counts
+every period, valid or not, so it measures time in decimated sample periods.
+At two samples per chip one period is one half chip.
+
+Requantizer
+~~~~~~~~~~~
+
+Each sum is shifted right arithmetically by QSHIFT (0 to 7) and saturated to
+the 4-bit range:
+
+    i4 = min(max(sum_i >> QSHIFT, -8), 7), and likewise q4.
+
+Here and below ``>>`` on a signed value is the arithmetic shift, that is the
+floor of the division.
+
+Packer and snapshot layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot holds 4,096 consecutive valid samples in one snap_ram, four samples a
+32-bit word. Sample n of a snapshot is byte n mod 4 of word n div 4, and a byte
+is {q4[3:0], i4[3:0]}, so sample n occupies bits [8k+7:8k] of its word with
+k = n mod 4.
+
+Snapshots, records and ownership
+--------------------------------
+
+The ADC fills the two buffers strictly in turn, 0, 1, 0, 1 and so on. Each
+buffer has a record: the timestamp (the sample counter of the snapshot's first
+sample) and the drop count (the valid samples dropped since the previous
+snapshot was completed, saturating at 65,535).
+
+While the front end writes a buffer, every valid decimated sample is stored.
+After the 4,096th sample it toggles the buffer's full toggle and moves to the
+other buffer. If that buffer has not been released it drops samples, counting
+them, until the release arrives, and starts the buffer with the next valid
+sample. The drop counter is cleared when a buffer is completed.
+
+If a decimated period is invalid while a buffer holds between 1 and 4,095
+samples, that snapshot restarts. The next valid sample becomes its sample 0 and
+the record is taken again with a new timestamp. A snapshot therefore always
+holds 4,096 samples of consecutive periods, and the timestamp difference of
+two snapshots is exact in periods.
+
+The core sees a buffer as full when its synchronized full toggle differs from
+its own release toggle, and releases it by toggling the release toggle. The
+ADC sees a buffer as free when its full toggle equals the synchronized release
+toggle. Both toggles of a buffer, their synchronizers and both records are
+reset as one unit by core_rst_n and by the ADC soft reset.
+
+The record of a buffer is written at its first sample and stays stable until
+the full toggle changes, so the core reads it only while the buffer is full in
+its own view. When the core takes a buffer for a search or a verification it
+copies the record into its own registers at once, because the ADC rewrites the
+record as soon as the released buffer is refilled.
+
+Buffer use:
+
+- A search takes the older full buffer (the next one in fill order) and
+  releases it once its last pass has been replayed.
+- Verification takes the other buffer, which was filled after the search
+  buffer, waiting for it to become full if needed. It releases it when
+  verification ends.
+- While the engine is idle and both buffers are full, the core releases the
+  older one. A start command therefore finds a recent snapshot at once, no
+  older than two snapshot lengths.
+
+The drop status bit is set when a buffer whose copied drop count is not zero
+is taken.
+
+Lock-time capture
+~~~~~~~~~~~~~~~~~
+
+When LOCK rises, the core toggles a capture request into the adc_clk domain.
+At the first adc_clk edge after the request has passed the synchronizer, the
+front end copies the sample counter into a held register and toggles an
+acknowledge back. The core then copies the held value into LOCK_TIME and sets
+LOCK_TIME_VALID. The copy is taken between 2 and 4 adc_clk periods after
+``status_lock`` rises at its pad, so LOCK_TIME minus 3 periods of adc_clk
+(3 / R sample periods) marks the rising edge of ``status_lock`` within one
+adc_clk period.
+
+The modem relates a result to the present time by these figures. The code
+phase at the verification snapshot's first sample is LOCK_PHASE, at sample
+count LOCK_TS. At the rising edge of ``status_lock`` the code phase is
+(LOCK_PHASE + LOCK_TIME - LOCK_TS - 3 / R) mod 2L half chips.
+
+
+Search
+------
+
+Configuration
+~~~~~~~~~~~~~
+
+A search uses these registers, which the engine reads at the start command and
+which cannot be written while the engine is busy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Meaning
+   * - NCO_FREQ
+     - 32
+     - Carrier phase step per sample, in units of 2\ :sup:`-32` cycles
+   * - G1_TAPS, G2_TAPS
+     - 10 each
+     - Feedback taps of the two code registers
+   * - G1_FILL, G2_FILL
+     - 10 each
+     - Initial fills of the two code registers
+   * - CODE_LEN
+     - 10
+     - Code length L in chips, 2 to 1023
+   * - CODE_BASE
+     - 11
+     - Half-chip phase of grid row 0, below 2L
+   * - DWELL
+     - 2
+     - Coherent intervals per pass, 1 to 4
+   * - MAG_SHIFT
+     - 3
+     - Right shift of the bin magnitude
+   * - THRESHOLD
+     - 16
+     - Flag threshold of a final search cell
+   * - VERIFY_THRESHOLD
+     - 16
+     - Pass threshold of a verification cell
+
+Passes
+~~~~~~
+
+A pass tests LANES consecutive half-chip phases. The 512 grid rows take
+P = ceil(512 / LANES) passes. In pass p, lane j tests row r = p x LANES + j,
+the half-chip code phase (CODE_BASE + r) mod 2L. A pass replays DWELL coherent
+intervals of 1,024 samples from sample 0 of the snapshot, so interval v covers
+samples 1024v to 1024v + 1023.
+
+When LANES does not divide 512, rows of 512 and above occur in the last pass.
+Those lanes are masked: their grid writes and flags are suppressed. Row
+numbers are carried as 10-bit values, so a masked row never aliases onto a
+lower one.
+
+Carrier wipe
+~~~~~~~~~~~~
+
+The NCO phase of sample n is theta(n) = (n x NCO_FREQ) mod 2\ :sup:`32`. It
+restarts from 0 at sample 0 of every pass. The table index is
+k = theta[31:27], and the table entries are
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - COS(k)
+     - 7
+     - 7
+     - 6
+     - 6
+     - 5
+     - 4
+     - 3
+     - 1
+     - 0
+     - -1
+     - -3
+     - -4
+     - -5
+     - -6
+     - -6
+     - -7
+   * - SIN(k)
+     - 0
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 6
+     - 7
+     - 7
+     - 7
+     - 6
+     - 6
+     - 5
+     - 4
+     - 3
+     - 1
+
+with COS(k + 16) = -COS(k) and SIN(k + 16) = -SIN(k). These are
+round(7 cos(2 pi k / 32)) and round(7 sin(2 pi k / 32)). The wiped sample
+multiplies the snapshot sample by the conjugate carrier:
+
+    wi = i4 x COS(k) + q4 x SIN(k)
+
+    wq = q4 x COS(k) - i4 x SIN(k)
+
+Both lie within -112 to 112 and are carried as 8-bit two's complement.
+
+Code
+~~~~
+
+The code is a Gold code of L chips from two 10-bit registers G1 and G2. Each
+starts from its fill. A step of a register s with taps T is
+
+    s' = {s[8:0], parity(s AND T)}
+
+and chip m (0 to L - 1) is bit 9 of G1 XOR bit 9 of G2 after m steps of both.
+After chip L - 1 both registers return to their fills, so the code repeats
+every L chips. Half chip h (0 to 2L - 1) carries chip h div 2, and a chip bit
+b stands for the value 1 - 2b (0 is +1, 1 is -1).
+
+Lane j of a pass with base B = (CODE_BASE + p x LANES) mod 2L correlates
+sample n against half chip (B + j + n) mod 2L. A verification pass uses its own
+base, given below.
+
+Partial sums
+~~~~~~~~~~~~
+
+A coherent interval is 16 segments of 64 samples. The partial sum of lane j,
+interval v and segment g is
+
+    S(j, v, g) = sum over n from 1024v + 64g to 1024v + 64g + 63 of
+    c(n) x (wi(n) + j wq(n))
+
+where c(n) is +1 or -1 from the lane's half chip of sample n. Each component
+lies within -7,168 to 7,168. The partial-sum word is {Q[15:0], I[15:0]},
+each component sign-extended to 16 bits, at address lane x 16 + segment of the
+interval's psum_ram.
+
+FFT
+~~~
+
+The FFT of lane j and interval v transforms x(m) = S(j, v, m), m = 0 to 15,
+into 16 bins X(k) = sum of x(m) W\ :sup:`mk`, W = exp(-2 pi i / 16). Its
+arithmetic is exact except for one rounded twiddle product, as follows. Write
+m = 8a + 4b + n3 and k = k1 + 2k2 + 4k3 with a, b, k1, k2 in {0, 1} and n3, k3
+in {0, 1, 2, 3}.
+
+1. H(k1, k2, n3) = [x(n3) + (-1)\ :sup:`k1` x(n3 + 8)] +
+   (-i)\ :sup:`k1 + 2k2` [x(n3 + 4) + (-1)\ :sup:`k1` x(n3 + 12)], exactly.
+2. Y(k1, k2, n3) = H x W\ :sup:`e` rounded, with e = n3 (k1 + 2k2) (0 to 9).
+   With C = CT(e) and S = ST(e) from the table below and H = Hr + i Hi:
+
+       Yr = (Hr x C + Hi x S + 512) >> 10
+
+       Yi = (Hi x C - Hr x S + 512) >> 10
+
+3. X(k1 + 2k2 + 4k3) = sum over n3 of Y(k1, k2, n3) (-i)\ :sup:`n3 k3`,
+   exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - CT(e)
+     - 1024
+     - 946
+     - 724
+     - 392
+     - 0
+     - -392
+     - -724
+     - -946
+     - -1024
+     - -946
+   * - ST(e)
+     - 0
+     - 392
+     - 724
+     - 946
+     - 1024
+     - 946
+     - 724
+     - 392
+     - 0
+     - -392
+
+CT(e) = round(1024 cos(2 pi e / 16)) and ST(e) = round(1024 sin(2 pi e / 16)).
+With partial sums within plus or minus 7,168, every component of H lies within
+plus or minus 2\ :sup:`15`, of Y within plus or minus 2\ :sup:`16`, and of X
+within plus or minus 2\ :sup:`18`, so no stage overflows at the RTL widths
+(H 17 bits, Y 18 bits, X 20 bits).
+
+The FFT emits the 16 bins of a lane in 16 consecutive cycles in bit-reversed
+order. Output slot s (0 to 15) carries bin k = bitrev4(s), so the order is
+0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15. Bin k is the frequency
+k / 16 of the segment rate, and bins 8 to 15 are the negative frequencies.
+
+Magnitude
+~~~~~~~~~
+
+With u = max(\|Xr\|, \|Xi\|) and w = min(\|Xr\|, \|Xi\|):
+
+    mag = min((u + (w >> 2) + (w >> 3)) >> MAG_SHIFT, 65535)
+
+Grid accumulation and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid holds a 16-bit unsigned cell for each row and bin. In each pass the
+cell of row r and bin k is
+
+    cell = mag(v = 0), then cell = min(cell + mag(v), 65535) for v = 1 to DWELL - 1.
+
+The first interval of a pass adds to 0, so the grid needs no clearing. The
+final cell (after interval DWELL - 1) is flagged if it is at least THRESHOLD.
+
+Grid memory map: bank bin[3], word {row[8:0], bin[2]}, cell bin[1:0] at bits
+[16c + 15:16c] of the 64-bit word with c = bin[1:0].
+
+Peaks
+~~~~~
+
+The flagged cells of a search are offered to ``peak_sort`` in the order pass,
+lane, FFT output slot. It keeps the first eight of a stable descending sort of
+the offered cells by value: a new cell goes behind every kept cell of equal or
+greater value, and a ninth entry falls off. Each kept entry holds the value,
+the 10-bit row and the bin. PEAK_COUNT is the number kept (0 to 8), and PEAK0
+is the strongest.
+
+
+Verification and lock
+---------------------
+
+After the last pass of a search has left the grid, SEARCH_DONE is set. If
+VERIFY_EN is set and PEAK_COUNT is not zero, verification follows; if
+VERIFY_EN is set and there is no peak, NO_LOCK is set at once.
+
+Verification takes the newer buffer and computes the advance
+
+    ADV = ((TS_verify - TS_search) mod 2\ :sup:`32`) mod 2L
+
+from the two copied timestamps. Candidate c (PEAK0 first) then gets one pass
+on the verification snapshot:
+
+- its search phase is phi_s = (CODE_BASE + row_c) mod 2L;
+- its advanced phase is phi_v = (phi_s + ADV) mod 2L;
+- the pass base is B_v = (phi_v - LANES / 2) mod 2L, so lane LANES / 2 tests
+  phi_v;
+- the pass uses the same NCO_FREQ and DWELL, and writes grid rows 0 to
+  LANES - 1 (row = lane) for every bin; no cell of a verification pass is
+  offered to ``peak_sort``;
+- the candidate passes if the final cell of row LANES / 2 and bin k_c is at
+  least VERIFY_THRESHOLD.
+
+The first candidate that passes sets LOCK and latches LOCK_PHASE = phi_v,
+LOCK_BIN = k_c, LOCK_MAG (the cell value), LOCK_CAND = c and LOCK_TS =
+TS_verify. Verification then stops and releases its buffer. If no candidate
+passes, NO_LOCK is set. The grid rows 0 to LANES - 1 then hold the last
+verification pass.
+
+Status and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+The event bits SEARCH_DONE, LOCK, NO_LOCK, DROP and WRITE_IGNORED are sticky
+and cleared by writing 1. An event in the same cycle as the host's clear of
+its bit wins, so the bit stays set. ``status_irq`` is the OR of the event bits
+and their enables, and ``status_lock`` is the LOCK bit. Both are driven from
+registers.
+
+
+Pipeline rules
+--------------
+
+The plan's pipeline is kept where it is visible to verification:
+
+- A bin leaving the FFT output register (edge 0) has its grid write sampled
+  by the bank at edge 4 and its threshold flag registered at edge 3, within the
+  six cycles that the architecture allows. The 16-bit saturating add and the
+  threshold compare take one cycle.
+- Grid reads fall on one cycle parity and writes on the other, so a grid bank
+  is never read and written in one cycle. A write carries a 16-bit bit mask
+  and touches only its own cell, so a read in flight needs no bypass.
+- Partial sums of interval v go to psum bank v mod 2, counted across passes.
+  The segment-15 dump is written in the first LANES cycles of the next
+  interval, so the write bank changes after that dump. The FFT starts reading a
+  bank 32 cycles after the interval boundary, one lane every 32 cycles, and
+  never in the same cycle as a write to that bank.
+- The snapshot read address is registered at the SRAM, its output is captured
+  in the next cycle by registers placed at the DOUT pins, and the broadcast to
+  the lanes comes from one register copy per group of eight lanes.
+
+The testbench holds these as assertions on the ports of the SRAM wrappers.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Source
+   * - core_clk
+     - 10 ns
+     - func, scan_capture
+     - Pad at the west end of the north side
+   * - core_clk
+     - 40 ns
+     - scan_shift
+     - Same pad
+   * - adc_clk
+     - 50 ns
+     - func
+     - Forwarded by the ADC, asynchronous to core_clk
+   * - spi_sclk
+     - 100 ns
+     - func
+     - SPI host, asynchronous to core_clk
+
+In func mode ``test_mode`` and ``scan_en`` are 0. In scan_shift both are 1 and
+the clock muxes put the adc_clk and spi_sclk domains on core_clk. In
+scan_capture ``test_mode`` is 1 and ``scan_en`` 0, at the functional period.
+In both test modes the reset synchronizers are bypassed so that ``core_rst_n``
+drives every reset directly.
+
+The engine's datapath (replay, NCO, code generator, lanes, psum buffer, FFT,
+magnitude, grid accumulation and peaks) runs on a clock gated by
+``clock_gate``. The gate is open while the engine is busy, while the host
+reads the grid, and for 8 cycles after a soft reset.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - Minimum length
+   * - ``core_rst_n`` low
+     - Everything: all three domains asynchronously, released through
+       ``reset_sync`` in the core_clk and adc_clk domains. In the spi_sclk
+       domain it clears the held command, address, data and transfer toggle.
+     - 100 ns (two adc_clk periods)
+   * - ADC soft reset (CTRL.ADC_RST = 1)
+     - The ADC front end (its own ``reset_sync``), both buffer toggles, their
+       synchronizers on both sides, both buffer records and the lock-time
+       capture handshake
+     - 200 ns (four adc_clk periods); SPI cannot write it shorter
+   * - Engine soft reset (CTRL.ENG_RST = 1)
+     - Search and verification sequencers and the whole engine datapath. The
+       register file, the result registers and the buffer handshake keep their
+       state.
+     - 80 ns (eight core_clk cycles, the gated clock's restart)
+   * - SPI framing (``spi_cs_n`` high)
+     - The bit counter, the frame-valid flag and the shift register
+     - 50 ns
+
+The ADC soft reset is accepted only while the engine is idle. A write that
+sets ADC_RST while the engine is busy leaves the bit clear and sets
+WRITE_IGNORED. ADC_CFG can be written only while ADC_RST is 1, so the ADC
+configuration is static whenever the front end runs.
+
+Nothing accepts a transfer while the logic behind it is in reset. The ADC
+port stores no sample while ADC_RST or ``core_rst_n`` holds the front end. The
+start command is ignored while ENG_RST is 1. An SPI frame is accepted only if
+``core_rst_n`` was high at its first SCLK rising edge and stayed high to its
+last, so a frame that a core reset interrupts is lost as a whole, and the
+first frame accepted after a core reset is the first that starts after it.
+
+Crossings
+~~~~~~~~~
+
+All crossings use toggles through ``sync_2ff`` with data held stable while the
+toggle is in flight:
+
+- buffer full toggles (adc_clk to core_clk), with the buffer records as held
+  data;
+- buffer release toggles (core_clk to adc_clk);
+- the lock-time request (core_clk to adc_clk) and acknowledge (adc_clk to
+  core_clk), with the held sample count;
+- the SPI transfer toggle (spi_sclk to core_clk), with the held command,
+  address and write data;
+- the register read data, held by the core from its answer until the next
+  request, sampled by the SPI side one SCLK byte after the request;
+- the ADC configuration (DECIM, QSHIFT), static while the front end runs.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Clocks
+     - Contents
+   * - u_snapshot_buffer.u_snap0, u_snap1
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - A adc_clk (write), B core_clk (read)
+     - 4,096 samples each
+   * - u_psum_buffer.u_psum0, u_psum1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - core_clk
+     - Partial sums of one interval
+   * - u_grid_accum.u_grid0, u_grid1
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - core_clk
+     - Grid banks, four 16-bit cells a word
+
+Every SRAM reads synchronously: the word addressed at a rising edge appears at
+DOUT after that edge and holds until the next read.
+
+
+Size and LANES
+--------------
+
+To be completed from the first synthesis.
