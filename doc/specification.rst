@@ -467,7 +467,7 @@ on the verification snapshot:
 - its search phase is phi_s = (CODE_BASE + row_c) mod 2L;
 - its advanced phase is phi_v = (phi_s + ADV) mod 2L;
 - the pass base is B_v = (phi_v - LANES / 2) mod 2L, so lane LANES / 2 tests
-  phi_v;
+  phi_v (LANES / 2 rounds down for an odd LANES);
 - the pass uses the same NCO_FREQ and DWELL, and writes grid rows 0 to
   LANES - 1 (row = lane) for every bin; no cell of a verification pass is
   offered to ``peak_sort``;

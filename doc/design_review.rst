@@ -1,0 +1,141 @@
+Omegna-ACQ design review
+========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix that the specification now carries and the test or run that covers it. A
+second reading of the plan added rows N1 to N3. Which of these runs pass on
+the design as it stands is kept in the README with its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The search releases its buffer after the last replay, the ADC refills it
+       and rewrites its timestamp about a thousand cycles before the phase
+       advance is computed. With L = 1023 the advance is off by 8 to 1,207 half
+       chips and a real signal never locks.
+     - High
+     - The core copies a buffer's timestamp and drop count when it takes the
+       buffer, and the advance uses the copies.
+     - Bench run ``lock``: verification after the search buffer has been
+       released and refilled, LOCK_PHASE checked against the model
+   * - R2
+     - ``spi_cs_n`` rising reset the transfer toggle and the held fields, so
+       the core saw a second toggle edge and made a phantom access. A core
+       reset released in mid-frame framed the rest from an arbitrary bit.
+     - High
+     - ``spi_cs_n`` clears only the bit counter, the frame-valid flag and the
+       shift register. The toggle and held fields reset on ``core_rst_n``
+       alone, and a frame interrupted by a core reset performs no access. A
+       minimum CS lag is specified.
+     - Bench run ``spi``: back-to-back frames at the minimum timing with
+       read-back, and a core reset in mid-frame
+   * - R3
+     - An ADC soft reset during a refill made a half-written buffer look full,
+       and one during a search freed the buffer being replayed, so port A
+       wrote while port B read.
+     - High
+     - The handshake is reset as one unit by ``core_rst_n`` and the ADC soft
+       reset, which is accepted only while the engine is idle. The engine soft
+       reset leaves the handshake alone.
+     - Bench run ``resets``: each soft reset in mid-refill and mid-search, then
+       a search checked against the model
+   * - R4
+     - The I/O rows sit 140 um inside the die edge (bond pad and seal-ring
+       offset), so a die of 2,480 um leaves a core of about 1,807 um and 61%
+       utilization.
+     - High
+     - Die about 2,680 um a side, pad span 2,040 um between corners.
+     - Floorplan run and the utilization script on the routed design
+   * - R5
+     - A psum bank swap at the interval boundary writes the segment-15 dump
+       into the wrong bank, and an FFT read at cycle 0 collides with it on the
+       single port.
+     - Medium
+     - The write bank changes after the last dump word, and the FFT starts 32
+       cycles after the boundary.
+     - RTL assertion in ``psum_ram`` (no read and write in one cycle) in every
+       bench run, and the full-grid check of ``workload``
+   * - R6
+     - With 24 to 31 lanes the last pass runs past row 511 and the extra rows
+       wrap onto rows 0 to 15.
+     - Medium
+     - Rows of 512 and above are masked in the last pass, and ``peak_sort``
+       keeps 10-bit rows.
+     - Model case at 24 lanes (self-test), bench run ``lastpass`` at the chosen
+       LANES
+   * - R7
+     - Test clock muxes in the north-west corner clock the ADC domain 1.1 to
+       1.6 ns early in scan modes, and in func mode take the MISO path to 8.2
+       to 10.2 ns against 10 ns.
+     - Medium
+     - Each test clock mux stands at its own domain's clock pad, fed by a
+       core_clk branch balanced with the flop tree.
+     - Insertion and skew script in all three modes, sign-off timing of
+       ``spi_miso``
+   * - R8
+     - An SRAM clock offset sized from the address hold leaves about 400 data
+       and bit-mask pins failing hold by up to 0.29 ns, and the snapshot A
+       ports had no offset.
+     - Low
+     - The offset is derived from the data and bit-mask hold, and the A ports
+       get a like offset on adc_clk.
+     - SRAM clock table at both corners, sign-off hold at slow and fast
+   * - R9
+     - Only the LFSR state was saved at a pass start, so lane 0 correlated 31
+       of its first 64 samples against the wrong code.
+     - Low
+     - The delay-line bits are saved and loaded with the LFSR state.
+     - Full-grid check of ``workload`` against the model
+   * - R10
+     - The drop count crossed into core_clk without qualification, so a read
+       could see a torn value.
+     - Low
+     - The drop count is part of the buffer record and crosses with it,
+       qualified by the full toggle.
+     - Bench runs ``lock`` and ``buffers``: both buffers full, drops checked
+   * - R11
+     - TopMetal1 is vertical, so a horizontal TopMetal1 trunk from the
+       north-west pad cannot be routed.
+     - Low
+     - A TopMetal1 spine with Metal5 legs and repeaters, counted in the
+       insertion budget.
+     - Clock tree run and the insertion script
+   * - N1
+     - After a search the ADC refills the released buffers and then drops
+       everything while the engine is idle. A search started a minute later
+       takes samples from before the blockage, and LOCK can rise on a state a
+       minute old, with the code moved by hundreds of chips.
+     - High
+     - While the engine is idle and both buffers are full, the core releases
+       the older one, so a start finds a snapshot no older than two snapshot
+       lengths.
+     - Bench run ``buffers``: a start long after both buffers filled,
+       SEARCH_TS checked against the bench's own sample count
+   * - N2
+     - The modem gets a correct phase at a timestamp it cannot relate to the
+       present, because the sample counter is internal and LOCK follows one to
+       eight verification passes.
+     - Medium
+     - LOCK rising captures the sample counter through a toggle handshake
+       into LOCK_TIME, with a stated error of one adc_clk period after a fixed
+       offset of three.
+     - Bench run ``lock``: LOCK_TIME against the bench's count at
+       ``status_lock`` rising
+   * - N3
+     - A gap in ``adc_valid`` inside a snapshot shifts the code phase of the
+       later samples, and a gap between snapshots makes a count of valid
+       samples disagree with time.
+     - Medium
+     - The decimator phase and the sample counter advance every adc_clk
+       period, and an invalid period restarts a partly written snapshot with
+       a new timestamp.
+     - Bench run ``buffers``: a 100-cycle gap in mid-snapshot, then timestamps
+       and a search checked
