@@ -332,8 +332,9 @@ Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
 START is accepted only while the engine is idle and ENG_RST is 0. It clears
 SEARCH_DONE, LOCK, NO_LOCK, PEAK_COUNT, PEAK0 to PEAK7 and LOCK_TIME_VALID,
 and sets BUSY until the search, and verification if enabled, have ended.
-LOCK_PHASE, LOCK_INFO, LOCK_TS and LOCK_TIME keep their values until the next
-lock. If VERIFY_EN is set and no peak was kept, no verification buffer is
+LOCK_PHASE, LOCK_INFO and LOCK_TIME keep their values until the next lock.
+LOCK_TS reads VERIFY_TS once LOCK has been raised since the last START, and 0
+before that. If VERIFY_EN is set and no peak was kept, no verification buffer is
 taken, so VERIFY_TS and VERIFY_DROP keep their values.
 
 Results (SEARCH_TS to LOCK_TIME, PEAK_COUNT, PEAK0 to PEAK7) keep their values
@@ -374,5 +375,13 @@ Requests that meet
      - Returns 0; GRID_PTR does not advance
    * - Core reset during an SPI frame
      - The frame performs no access
+   * - Read frame cut short in its data bits
+     - No side effect beyond the read itself; MISO keeps the last data bit
+       until the first falling SCLK edge of the next frame, because no path
+       runs from ``spi_cs_n`` to ``spi_miso``
+   * - VERIFY_EN written while BUSY
+     - Accepted (CTRL is not a search register); the engine reads VERIFY_EN
+       when the search ends, so a write before SEARCH_DONE decides whether
+       verification follows
    * - LOCK cleared by the host before LOCK_TIME is captured
      - The capture completes and LOCK_TIME_VALID is set

@@ -179,9 +179,10 @@ At the first adc_clk edge after the request has passed the synchronizer, the
 front end copies the sample counter into a held register and toggles an
 acknowledge back. The core then copies the held value into LOCK_TIME and sets
 LOCK_TIME_VALID. The copy is taken between 2 and 4 adc_clk periods after
-``status_lock`` rises at its pad, so LOCK_TIME minus 3 periods of adc_clk
-(3 / R sample periods) marks the rising edge of ``status_lock`` within one
-adc_clk period.
+``status_lock`` rises at its pad. LOCK_TIME is the period index of that edge,
+so LOCK_TIME minus 3 adc_clk periods (3 / R sample periods) marks the rising
+edge of ``status_lock`` within one adc_clk period at R = 1, and within one
+sample period at larger R.
 
 The modem relates a result to the present time by these figures. The code
 phase at the verification snapshot's first sample is LOCK_PHASE, at sample
@@ -577,7 +578,7 @@ Resets
        state.
      - 80 ns (eight core_clk cycles, the gated clock's restart)
    * - SPI framing (``spi_cs_n`` high)
-     - The bit counter, the frame-valid flag and the shift register
+     - The bit counter and the shift register
      - 50 ns
 
 The ADC soft reset is accepted only while the engine is idle. A write that
