@@ -330,15 +330,15 @@ Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
        each read advances GRID_PTR by one
 
 START is accepted only while the engine is idle and ENG_RST is 0. It clears
-SEARCH_DONE, LOCK, NO_LOCK, PEAK_COUNT, PEAK0 to PEAK7 and LOCK_TIME_VALID,
-and sets BUSY until the search, and verification if enabled, have ended.
-LOCK_PHASE, LOCK_INFO and LOCK_TIME keep their values until the next lock.
-LOCK_TS reads VERIFY_TS once LOCK has been raised since the last START, and 0
-before that. If VERIFY_EN is set and no peak was kept, no verification buffer is
-taken, so VERIFY_TS and VERIFY_DROP keep their values.
+SEARCH_DONE, LOCK, NO_LOCK and LOCK_TIME_VALID, and every result register
+(SEARCH_TS to LOCK_INFO and PEAK_COUNT to PEAK7) but LOCK_TIME, and sets BUSY
+until the search, and verification if enabled, have ended. LOCK_TS reads
+VERIFY_TS once LOCK has been raised since the last START, and 0 before that.
+LOCK_TIME keeps its value until the next capture. If VERIFY_EN is set and no
+peak was kept, no verification buffer is taken and VERIFY_TS stays 0.
 
-Results (SEARCH_TS to LOCK_TIME, PEAK_COUNT, PEAK0 to PEAK7) keep their values
-until the next START or ``core_rst_n``; the engine soft reset leaves them.
+Results keep their values until the next START or ``core_rst_n``; the
+engine soft reset leaves them.
 
 
 Requests that meet
