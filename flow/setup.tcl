@@ -1,0 +1,69 @@
+# PAD RING
+# Sides are listed in the order the pinout gives them: west and east from
+# north to south, north and south from west to east.
+set pad_order(west)  {adc_clk vdd_w0 adc_valid adc_i7 adc_i6 vss_w0 adc_i5 adc_i4 iovdd_w iovss_w adc_i3 adc_i2 vdd_w1 adc_i1 adc_i0 vss_w1}
+set pad_order(north) {core_clk core_rst_n vdd_n0 adc_q7 adc_q6 vss_n0 adc_q5 adc_q4 iovdd_n iovss_n adc_q3 adc_q2 vdd_n1 adc_q1 adc_q0 vss_n1}
+set pad_order(east)  {vdd_e0 iovdd_e0 spi_sclk spi_cs_n iovss_e0 spi_mosi spi_miso vss_e0 iovdd_e1 iovss_e1 status_irq status_lock vdd_e1 iovdd_e2 iovss_e2 vss_e1}
+set pad_order(south) {vss_s0 scan_en test_mode vdd_s0 scan_in0 scan_in1 scan_in2 scan_in3 iovdd_s iovss_s scan_out0 scan_out1 vss_s1 scan_out2 scan_out3 vdd_s1}
+
+set bondpad_size 70.0
+set sealring_offset 70.0
+set io_length 180.0                     ;# pad cell depth, also the corner cell side
+set pad_width 80.0
+
+# UTILIZATION
+# Standard cells without fill, plus macros, over the core, on the routed design.
+set target_utilization 53.0
+set placed_utilization_floor 46.0       ;# the tree and hold repair add up to 7 points after placement
+
+# MACROS
+set snapshot_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set psum_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set grid_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+set macro_halo 20.0
+set macro_gap 40.0                      ;# between macros that sit side by side
+set psum_channel 100.0                  ;# between the two psum macros, for their port logic
+
+# CLOCK TRUNK
+# The core_clk spine runs down the core on TopMetal1, so the power straps on
+# that layer leave a channel of this width, centred at this fraction of the
+# core width.
+set trunk_channel_width 40.0
+set trunk_channel_fraction 0.5
+
+# ROUTING LAYERS
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set clock_trunk_layers {TopMetal1}
+set power_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# SCAN
+set scan_chain_count 4
+
+proc macro_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc slow_libraries {sram_masters} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  set libraries [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $platform/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  foreach master $sram_masters {
+    lappend libraries $sram/${master}_slow_1p08V_125C.lib
+  }
+  return $libraries
+}

@@ -1,0 +1,31 @@
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+
+switch $::env(FAULT) {
+  flipped_macro {
+    # The grid SRAM turned back to R0, so its pins face the south core edge.
+    set inst [$block findInst u_grid_accum.u_grid0.u_ram]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  swapped_pads {
+    # Two SPI pads on the east side exchanged.
+    set sclk [$block findInst u_pad_spi_sclk]
+    set mosi [$block findInst u_pad_spi_mosi]
+    lassign [$sclk getLocation] sclk_x sclk_y
+    lassign [$mosi getLocation] mosi_x mosi_y
+    foreach inst [list $sclk $mosi] {
+      $inst setPlacementStatus PLACED
+    }
+    $sclk setLocation $mosi_x $mosi_y
+    $mosi setLocation $sclk_x $sclk_y
+    foreach inst [list $sclk $mosi] {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+write_db $::env(BROKEN_ODB)
