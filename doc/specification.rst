@@ -641,4 +641,69 @@ DOUT after that edge and holds until the next read.
 Size and LANES
 --------------
 
-To be completed from the first synthesis.
+The first synthesis of the full RTL at LANES = 32 (flat, the kit's area
+script, slow-corner Liberty) gave these counts, recorded in the run record
+of the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+     - Area
+   * - All standard cells
+     - 34,476
+     - 0.501 mm\ :sup:`2`
+   * - Logic cells without buffers
+     - 26,841
+     - 0.437 mm\ :sup:`2`
+   * - Flip-flops
+     - 4,687
+     -
+   * - Standard cells after detailed placement (scan flops, repair)
+     - 30,457
+     - 0.533 mm\ :sup:`2`
+
+The 32 lanes make up about 8,600 of the logic cells, about 270 a lane. Fewer
+lanes would move every count further below 30,000 cells, so we keep LANES =
+32, the nearest choice in the accepted range of 24 to 32. It is also the only
+choice at which 512 rows divide into whole passes (16 passes of 4,096 cycles at
+DWELL = 4), so no lane is masked in the last pass.
+
+
+Floorplan
+---------
+
+The die is square. The core is sized for 53% utilization on the routed
+design, counted as standard cells without filler and decap plus the macros,
+over the core area:
+
+- macros: 1.216 mm\ :sup:`2` (two 685 x 385 um snapshot SRAMs, two 417 x 191
+  um psum SRAMs, two 784 x 336 um grid SRAMs);
+- standard cells at routing: the synthesized 0.501 mm\ :sup:`2` plus 15 to
+  20% for scan, the clock trees and repair, about 0.59 mm\ :sup:`2`;
+- core: (1.216 + 0.59) / 0.53 = 3.41 mm\ :sup:`2`, a square of 1,845 um,
+  rounded to 1,850 um;
+- each side of the die adds 70 um of bond pad, 70 um of seal-ring offset, the
+  180 um I/O cell and 50 um for the core ring and the pad-to-core channel, 370
+  um in all, so the die is 2,590 um a side (design review R4);
+- 16 pads of 80 um a side in slots of 121.9 um on the 1,950 um between the
+  corner cells.
+
+The snapshot SRAMs sit flush with the north core edge (orientation N, pins
+facing south) east of the ADC corner, with the replay capture registers below
+their DOUT pins. The psum SRAMs sit on the east edge with their pins facing
+each other across a channel, beside the FFT. The grid SRAMs sit flush with
+the south edge (orientation MX, pins facing north) under the grid pipeline.
+The lanes, NCO and code generator fill the centre. Macros keep a halo, and the
+channels between them carry soft blockages.
+
+Power grid
+----------
+
+Metal1 followpins, TopMetal1 vertical straps and TopMetal2 horizontal straps
+with a core ring are fed from the 8 VDD and 8 VSS pads only. Metal5 horizontal
+straps over each SRAM cross its VDD!, VDDARRAY! and VSS! pins on Metal4 and
+join the TopMetal1 straps above. The TopMetal1 pattern leaves a channel at the
+core centre for the clock spine. The static drop limit is 3% of 1.2 V (36 mV)
+per rail.
