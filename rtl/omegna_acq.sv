@@ -226,6 +226,7 @@ module omegna_acq #(
     .adc_clk_int  (adc_clk_int),
     .adc_rst_n    (adc_rst_n),
     .core_clk     (core_clk_p2c),
+    .engine_clk   (engine_clk),
     .hs_rst_n     (hs_rst_n),
     .wr_en        (wr_en),
     .wr_sel       (wr_sel),

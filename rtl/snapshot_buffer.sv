@@ -3,6 +3,7 @@ module snapshot_buffer (
   input  logic        adc_clk_int,
   input  logic        adc_rst_n,
   input  logic        core_clk,
+  input  logic        engine_clk,    // read port, with the replay registers
   input  logic        hs_rst_n,
 
   // WRITE SIDE FROM THE FRONT END
@@ -44,7 +45,7 @@ module snapshot_buffer (
     .wr_en   (wr_en && !wr_sel),
     .wr_addr (wr_addr),
     .wr_data (wr_data),
-    .rd_clk  (core_clk),
+    .rd_clk  (engine_clk),
     .rd_en   (snap_rd_en && !snap_rd_sel),
     .rd_addr (snap_rd_addr),
     .rd_data (dout0)
@@ -55,14 +56,14 @@ module snapshot_buffer (
     .wr_en   (wr_en && wr_sel),
     .wr_addr (wr_addr),
     .wr_data (wr_data),
-    .rd_clk  (core_clk),
+    .rd_clk  (engine_clk),
     .rd_en   (snap_rd_en && snap_rd_sel),
     .rd_addr (snap_rd_addr),
     .rd_data (dout1)
   );
 
   // The select follows the read, so the mux output holds with the SRAM output
-  always_ff @(posedge core_clk or negedge hs_rst_n) begin
+  always_ff @(posedge engine_clk or negedge hs_rst_n) begin
     if (!hs_rst_n) begin
       read_sel <= 1'b0;
     end else if (snap_rd_en) begin
