@@ -158,8 +158,11 @@ wide at 7-bit addresses.
 A write takes effect after the 40th rising edge. A read fetches the register
 after the 8th rising edge, and MISO carries data bit 31 from the falling edge
 after the 16th rising edge. MISO is 0 during the command and dummy bytes.
-Bits after the 40th of a write or the 48th of a read are ignored. A frame
-that ends early performs no access.
+Bits after the 40th of a write or the 48th of a read are ignored. A write
+frame that ends before its 40th rising edge performs no access. A read frame
+that ends before its 8th rising edge performs no access; one that ends later
+has made its read, so a GRID_DATA read cut short in its dummy or data bits
+still advances GRID_PTR.
 
 Frame timing:
 
@@ -375,8 +378,8 @@ Requests that meet
      - Returns 0; GRID_PTR does not advance
    * - Core reset during an SPI frame
      - The frame performs no access
-   * - Read frame cut short in its data bits
-     - No side effect beyond the read itself; MISO keeps the last data bit
+   * - Read frame cut short after its 8th rising edge
+     - The read has been made (GRID_DATA advances GRID_PTR); MISO keeps the last data bit
        until the first falling SCLK edge of the next frame, because no path
        runs from ``spi_cs_n`` to ``spi_miso``
    * - VERIFY_EN written while BUSY
