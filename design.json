@@ -64,15 +64,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lock",
-      "+test=nolock",
+      "+test=lock +grid_rows=512",
+      "+test=nolock +grid_rows=512",
       "+test=spi",
+      "+test=framing",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=sweep",
       "+test=buffers",
-      "+test=lastpass",
-      "+test=decim"
+      "+test=lastpass +grid_rows=512",
+      "+test=decim +grid_rows=512"
     ]
   },
   "spec": "doc/specification.rst",

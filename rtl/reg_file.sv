@@ -277,7 +277,6 @@ module reg_file #(
       locked <= 1'b0;
     end else if (search_start) begin
       lock_time_valid <= 1'b0;
-      lock_time_copy <= 32'd0;
       locked <= 1'b0;
     end else begin
       if (lock_ack_seen != lock_ack_done) begin
