@@ -19,7 +19,7 @@ bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench
 
 mutants:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants
 
 xprop:
 	scripts/xprop_sim.sh
