@@ -14,9 +14,9 @@ set_max_delay -to [get_ports {status_irq status_lock}] 20.0
 
 # SCAN PORTS
 # Scan data pins are timed against core_clk in every mode, so they are never
-# left unconstrained whichever flop the chain ends on.
-set scan_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_clock -max $scan_input_max [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max $scan_output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+# left unconstrained whichever flop the chain ends on. Like every pad, they
+# count from the clock's edge at its pin.
+set_input_delay -clock core_clk -max $scan_input_max [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max $scan_output_max [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]

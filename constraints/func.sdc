@@ -24,21 +24,20 @@ set scan_output_max 2.0
 source constraints/core_ports.sdc
 
 # ADC_CLK
-# Samples are launched by the ADC on the rising edge of its forwarded clock.
-set adc_clock [at_mean_arrival adc_clk]
+# Samples are launched by the ADC on the rising edge of its forwarded clock,
+# and the budget counts from that edge at the adc_clk pin.
 set adc_inputs [get_ports {adc_valid adc_i[*] adc_q[*]}]
-set_input_delay {*}$adc_clock -max 20.0 $adc_inputs
-set_input_delay {*}$adc_clock -min 2.0 $adc_inputs
+set_input_delay -clock adc_clk -max 20.0 $adc_inputs
+set_input_delay -clock adc_clk -min 2.0 $adc_inputs
 
 # SPI_SCLK
 # SPI mode 0: the host launches MOSI and CS on the falling edge and samples MISO
-# on the rising edge.
-set spi_clock [at_mean_arrival spi_sclk]
+# on the rising edge, both counted at the spi_sclk pin.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_clock -clock_fall -max 45.0 $spi_inputs
-set_input_delay {*}$spi_clock -clock_fall -min 0.0 $spi_inputs
-set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -clock_fall -max 45.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # CROSSINGS
 # Into core_clk: the buffer full toggles and the SPI transfer toggle pass

@@ -20,3 +20,9 @@ set scan_input_max 2.0
 set scan_output_max 2.0
 source constraints/core_ports.sdc
 source constraints/test_ports.sdc
+
+# SPI OUTPUT
+# The MISO flops launch on the falling edge, so in capture mode the tester
+# strobes spi_miso one core_clk period after the capture edge.
+set_multicycle_path 2 -setup -to [get_ports spi_miso]
+set_multicycle_path 1 -hold -to [get_ports spi_miso]

@@ -1,12 +1,331 @@
 source [file join [file dirname [info script]] setup.tcl]
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set balance_buffer sg13g2_buf_8
+set balance_tolerance 0.05
+set balance_limit 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets of the tree below a root net, with the leaf pins they drive.
+proc tree_nets {root} {
+  set nets [list $root]
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+          && ![string match clkbranch_* [[$iterm getInst] getName]]} {
+        set output [[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The chain of nets from the tree net nearest to a point up to the root.
+proc branch_candidates {root x y} {
+  set best NULL
+  set best_distance inf
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkbranch_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$found && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set chain {}
+  for {set net $best} {$net ne "NULL"} {} {
+    lappend chain $net
+    if {$net eq $root} {
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set net [$input getNet]
+  }
+  if {[lindex $chain end] ne $root} {
+    return [list $root]
+  }
+  return $chain
+}
+
+# BALANCE ACROSS THE ENGINE GATE
+# The tree builder balances the gated and the ungated core flops by levels
+# only, and the ungated ones came out about 1.1 ns early. Buffers are added
+# one at a time at the root of the ungated flops' subtree until their mean
+# arrival meets that of the engine flops, at most balance_limit of them.
+proc flop_pins {root} {
+  set pins {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getType] eq "CORE"
+          && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# The deepest net that every ungated flop's clock passes through.
+proc common_root {root pins} {
+  set common {}
+  foreach pin $pins {
+    set chain {}
+    set net [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set chain [linsert $chain 0 $net]
+      if {$net eq $root} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$common eq ""} {
+      set common $chain
+    } else {
+      set length 0
+      while {$length < min([llength $common], [llength $chain]) && [lindex $common $length] eq [lindex $chain $length]} {
+        incr length
+      }
+      set common [lrange $common 0 [expr {$length - 1}]]
+    }
+  }
+  return [lindex $common end]
+}
+
+set engine_gate [$block findInst u_clock_ctrl.u_engine_gate.u_cell]
+set ungated_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set engine_pins [flop_pins [[$engine_gate findITerm GCLK] getNet]]
+set ungated_pins [flop_pins $ungated_root]
+set subtree [common_root $ungated_root $ungated_pins]
+set engine_mean [mean_arrival $engine_pins]
+set delay_master [[ord::get_db] findMaster $balance_buffer]
+set added 0
+puts [format "Clock: engine flops %.3f ns, ungated flops %.3f ns before balancing" $engine_mean [mean_arrival $ungated_pins]]
+if {![llength $ungated_pins] || ![llength $engine_pins]} {
+  error "No flops found on the ungated or the engine tree."
+}
+while {$subtree ne $ungated_root && [mean_arrival $ungated_pins] < $engine_mean - $balance_tolerance && $added < $balance_limit} {
+  # The subtree's first buffer is fed through one more buffer beside it.
+  set feed [net_driver $subtree]
+  set parent [[[$feed getInst] findITerm A] getNet]
+  set delay [odb::dbInst_create $block $delay_master clkdelay_$added]
+  lassign [[[$feed getInst] findITerm A] getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkdelay_${added}_net]
+  $net setSigType CLOCK
+  [[$feed getInst] findITerm A] connect $net
+  [$delay findITerm X] connect $net
+  [$delay findITerm A] connect $parent
+  estimate_parasitics -placement
+  incr added
+}
+puts [format "Clock: %d balancing buffers, engine flops %.3f ns, ungated flops %.3f ns" \
+  $added [mean_arrival $engine_pins] [mean_arrival $ungated_pins]]
+
+# TARGETS
+# An SRAM clock pin comes sram_clock_offset ahead of its clock's mean flop
+# arrival. The core_clk input of a test clock mux comes ahead of the core
+# flops by the delay of the mux and its local tree, so that scan-mode
+# arrivals in its domain match the core flops.
+set mean [dict create]
+foreach clock {core_clk adc_clk spi_sclk} {
+  dict set mean $clock [mean_clock_arrival $clock slow]
+}
+puts [format "Clock: mean flop arrival core_clk %.3f, adc_clk %.3f, spi_sclk %.3f ns" \
+  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
+set report [open [file join $::env(REPORTS_DIR) clock_branches.rpt] w]
+puts $report [format "%-44s %-8s %8s %8s  %s" pin clock target arrival tap]
+puts $report [format "mean flop arrival: core_clk %.3f ns, adc_clk %.3f ns, spi_sclk %.3f ns" \
+  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
+
+# EARLY BRANCHES
+# Each branch is one buffer beside the driver of the tap it hangs on, so the
+# tap sees a single pin and the buffer drives the wire to the sink. Taps are
+# tried from the leaf nearest the sink towards the root, starting where the
+# driver is early enough by about the branch's own delay, and the search
+# stops once the arrival moves away from the target.
+set master [[ord::get_db] findMaster $branch_buffer]
+set branch_delay 0.3
+set branch_tolerance 0.1
+set padding_master [[ord::get_db] findMaster sg13g2_buf_4]
+set padding_limit 12
+dict for {pin_name entry} $::clock_detached {
+  lassign $entry root_name scheduled
+  lassign [split $pin_name /] inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  set clock [expr {$root_name eq "adc_clk_int" ? "adc_clk" : "core_clk"}]
+  if {[string match *_clk_mux* $inst_name]} {
+    set domain [expr {[string match *adc* $inst_name] ? "adc_clk" : "spi_sclk"}]
+    set local_delay [expr {[dict get $mean $domain] - [pin_arrival $inst_name/A0]}]
+    set target [expr {[dict get $mean $clock] - $local_delay}]
+  } else {
+    set target [expr {[dict get $mean $clock] - $sram_clock_offset}]
+  }
+
+  set name clkbranch_[string map {. _ / _} $pin_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_net]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm X] connect $branch_net
+  $iterm connect $branch_net
+
+  set root_net [$block findNet $root_name]
+  lassign [$iterm getAvgXY] found x y
+  set candidates [branch_candidates $root_net $x $y]
+  set driver_arrivals [lmap net $candidates {
+    set driver [net_driver $net]
+    expr {$driver eq "NULL" ? 0.0 : [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]}
+  }]
+  set index 0
+  while {$index < [llength $candidates] - 1 && [lindex $driver_arrivals $index] + $branch_delay > $target} {
+    incr index
+  }
+  set tried [dict create]
+  set best_net $root_net
+  set best_error inf
+  while {$index >= 0 && $index < [llength $candidates] && ![dict exists $tried $index]} {
+    set net [lindex $candidates $index]
+    set driver [net_driver $net]
+    lassign [expr {$driver eq "NULL" ? [list 1 $x $y] : [$driver getAvgXY]}] found tap_x tap_y
+    $buffer setLocation $tap_x $tap_y
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival $scheduled]
+    dict set tried $index $arrival
+    set error [expr {abs($arrival - $target)}]
+    if {$error >= $best_error} {
+      break
+    }
+    set best_net $net
+    set best_location [list $tap_x $tap_y]
+    set best_error $error
+    incr index [expr {$arrival > $target ? 1 : -1}]
+  }
+  $buffer setLocation {*}$best_location
+  [$buffer findITerm A] connect $best_net
+  estimate_parasitics -placement
+
+  # A sink that is still early even on the latest tap, such as a mux input
+  # at the far corner from the tree's leaves, is padded with buffers.
+  set padding 0
+  while {[pin_arrival $scheduled] < $target - $branch_tolerance && $padding < $padding_limit} {
+    set pad [odb::dbInst_create $block $padding_master ${name}_pad$padding]
+    $pad setLocation {*}$best_location
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block ${name}_pad${padding}_net]
+    $pad_net setSigType CLOCK
+    set feed [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $pad_net
+    [$pad findITerm X] connect $pad_net
+    [$pad findITerm A] connect $feed
+    estimate_parasitics -placement
+    incr padding
+  }
+  puts $report [format "%-44s %-8s %8.3f %8.3f  %s" $scheduled $clock $target [pin_arrival $scheduled] [$best_net getName]]
+  puts [format "Clock: %s target %.3f ns, %d tries, %d padding buffers" $scheduled $target [dict size $tried] $padding]
+}
+
+close $report
+puts [read [open [file join $::env(REPORTS_DIR) clock_branches.rpt]]]
+
+# FANOUT
+# The kit's fanout limit of 8 holds on clock nets too, and the tree builder
+# left a few roots over it (the SPI tree's root drove 16). Their loads are
+# split by location into groups of 8, each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" && ($driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]])} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clksplit_$split]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block clksplit_${split}_net]
+    $group_net setSigType CLOCK
+    foreach load $group {
+      [lindex $load 2] connect $group_net
+    }
+    [$buffer findITerm X] connect $group_net
+    [$buffer findITerm A] connect $net
+    incr split
+  }
+}
+puts "Clock: $split buffers split clock nets over a fanout of 8"
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean register arrival, which exists only once the
 # tree is built, so every constraint is read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

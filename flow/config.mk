@@ -17,7 +17,8 @@ FLOW_INCLUDE := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys;
 endif
 export VERILOG_FILES = $(FLOW_RTL)
 export VERILOG_INCLUDE_DIRS = $(FLOW_INCLUDE)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # LIBRARIES
 # Setup is judged at the slow corner, so synthesis maps against it too.
@@ -59,14 +60,41 @@ export DONT_BUFFER_PORTS = 1
 # Flops become scan flops right after the floorplan, ahead of the power grid.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 
+# Chains are stitched by location on the global placement, so that
+# repair_design buffers the scan enable and detailed placement legalizes the
+# lockup latches.
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
 # MACROS AND POWER
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/clock_cells.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock tree too. Levels are balanced
+# across the engine clock gate, whose tree is far larger than the ungated
+# one. The SRAM clock pins and the test inputs of the clock muxes are taken
+# off before the tree and hung on their own early branches after it. Timing
+# repair follows in the same hook, once the SDC has been read again against
+# the built tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 200
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 
 # FINISHING
 # Decap cells break the kit's Metal1 rules, so only plain fillers are used.
@@ -79,5 +107,8 @@ FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FL
 $(FLOW_RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/flow/synth_keep.tcl
 $(FLOW_RESULTS_DIR)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(addprefix $(PROJECT_DIR)/flow/,config.mk setup.tcl scan.tcl tracks.tcl fastroute.tcl)
-$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(PROJECT_DIR)/flow/setup.tcl
-$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PROJECT_DIR)/flow/setup.tcl
+$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl macros.tcl clock_cells.tcl)
+$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pdn.tcl pad_straps.tcl)
+$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl scan_stitch.tcl)
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl)
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(PROJECT_DIR)/flow/route.tcl

@@ -1,12 +1,12 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_ROOT)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/$(or $(FLOW_VARIANT),base)
 FLOW_REPORTS = $(FLOW_WORK)/reports
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan place ci-place early check-floorplan test-flow-checks
+.PHONY: synth floorplan place cts route gds signoff-run own-checks ci-place early check-floorplan test-flow-checks
 
 # STAGES
 synth:
@@ -19,6 +19,29 @@ place:
 	$(ORFS) place
 	cd $(FLOW_ROOT) && PLACE_STAGE=global $(OPENROAD) flow/report_place.tcl
 	cd $(FLOW_ROOT) && PLACE_STAGE=detailed $(OPENROAD) flow/report_place.tcl
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# The seal ring and the fill are added to the GDS alone, then the picture of
+# the routed chip is drawn from it.
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FINAL_GDS = $(FLOW_RESULTS)/omegna_acq.gds
+
+gds:
+	$(ORFS) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FINAL_GDS) $(FLOW_REPORTS)/omegna_acq_routed.png
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/gds_finish.py
+	cd $(FLOW_ROOT) && $(KLAYOUT_KIT) GDS_IN=$< DEF_IN=$(FLOW_RESULTS)/6_final.def GDS_OUT=$@ \
+	  klayout -n sg13g2 -zz -r flow/gds_finish.py 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/omegna_acq/$(or $(FLOW_VARIANT),base)/6_seal_fill.log
+	test -s $@
+
+$(FLOW_REPORTS)/omegna_acq_routed.png: $(FINAL_GDS) $(FLOW_ROOT)/flow/layout_picture.py
+	cd $(FLOW_ROOT) && GDS_IN=$< PNG_OUT=$@ klayout -zz -r flow/layout_picture.py
 
 # CI
 # Runs through global placement, then fails on an unconstrained endpoint, an
@@ -48,3 +71,36 @@ check-floorplan:
 
 test-flow-checks:
 	$(FLOW_ROOT)/tests/flow/run.sh
+
+# SIGN-OFF
+# One whole run of the sign-off tool on the finished layout, then the
+# project's own checks on the same layout and the tool's parasitics. Every
+# check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff-phys/full
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/own
+
+signoff-run:
+	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
+
+own-checks:
+	mkdir -p $(OWN_OUT)
+	cd $(FLOW_ROOT) && failed=0; \
+	for script in utilization hold_buffers layers_pins; do \
+	  $(OPENROAD) scripts/$$script.tcl > $(OWN_OUT)/$$script.log 2>&1 || failed=1; \
+	  tail -n 3 $(OWN_OUT)/$$script.log; \
+	done; \
+	for mode in func scan_shift scan_capture; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner SPEF=$$(ls $(SIGNOFF_SPEF)/$$corner*.spef 2>/dev/null | head -n 1) \
+	      $(OPENROAD) scripts/clock_checks.tcl > $(OWN_OUT)/clock_checks_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    tail -n 3 $(OWN_OUT)/clock_checks_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	SPEF_SLOW=$$(ls $(SIGNOFF_SPEF)/slow*.spef 2>/dev/null | head -n 1) SPEF_FAST=$$(ls $(SIGNOFF_SPEF)/fast*.spef 2>/dev/null | head -n 1) \
+	  TABLE=$(OWN_OUT)/sram_clock_table.rst $(OPENROAD) scripts/sram_clock_table.tcl > $(OWN_OUT)/sram_clock_table.log 2>&1 || failed=1; \
+	tail -n 3 $(OWN_OUT)/sram_clock_table.log; \
+	scripts/xprop_sim.sh --out $(OWN_OUT)/xprop > $(OWN_OUT)/xprop.log 2>&1 || failed=1; \
+	tail -n 3 $(OWN_OUT)/xprop.log; \
+	exit $$failed

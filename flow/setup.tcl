@@ -32,6 +32,14 @@ set psum_channel 100.0                  ;# between the two psum macros, for thei
 set trunk_channel_width 40.0
 set trunk_channel_fraction 0.5
 
+# EARLY CLOCK BRANCHES
+# SRAM clock pins are scheduled ahead of the mean flop arrival of their clock
+# by this much at the slow corner. The data and bit-mask hold of the 1024x64
+# macro reaches 1.06 ns at the tree's slew (0.43 ns fast), against a minimum
+# clock-to-output of about 0.3 ns (0.12 ns fast) at the launching flops.
+set sram_clock_offset 0.8
+set branch_buffer sg13g2_buf_16
+
 # ROUTING LAYERS
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set clock_trunk_layers {TopMetal1}

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# EARLY SINKS
+# The SRAM clock pins must arrive sram_clock_offset ahead of their clock's
+# flops, and the core_clk inputs of the test clock muxes ahead of the core
+# flops by the delay of their local trees. The tree builder can schedule
+# neither, so these pins are taken off their nets here and hung on branches
+# of their own in clock.tcl. Each entry names the net whose tree the branch
+# taps and the pin whose arrival is scheduled.
+set block [ord::get_db_block]
+set ::clock_detached [dict create]
+
+# The engine clock's tree starts at the core centre and is too shallow to
+# offer an early point near the SRAMs. Each SRAM on it gets its own copy of
+# the engine clock gate beside its clock pin, with the same enables, and the
+# copy's clock input taps the ungated tree, which spans the whole core.
+set engine_gate [$block findInst u_clock_ctrl.u_engine_gate.u_cell]
+set ungated [[$engine_gate findITerm CLK] getNet]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach mterm_name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$inst getName]/$mterm_name
+    set net [$iterm getNet]
+    if {$net ne [[$engine_gate findITerm GCLK] getNet]} {
+      dict set ::clock_detached $pin_name [list [$net getName] $pin_name]
+      $iterm disconnect
+      continue
+    }
+    set name clkgate_[string map {. _} [$inst getName]]_$mterm_name
+    set copy [odb::dbInst_create $block [$engine_gate getMaster] $name]
+    lassign [$iterm getAvgXY] found x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach enable {GATE SCE} {
+      [$copy findITerm $enable] connect [[$engine_gate findITerm $enable] getNet]
+    }
+    $iterm disconnect
+    set gated [odb::dbNet_create $block ${name}_gclk]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    $iterm connect $gated
+    dict set ::clock_detached $name/CLK [list [$ungated getName] $pin_name]
+  }
+}
+
+foreach mux {u_clock_ctrl.u_adc_clk_mux.u_cell u_clock_ctrl.u_spi_clk_mux.u_cell} {
+  set iterm [[$block findInst $mux] findITerm A1]
+  dict set ::clock_detached $mux/A1 [list [[$iterm getNet] getName] $mux/A1]
+  $iterm disconnect
+}
+puts "Clock: [dict size $::clock_detached] pins held back from the tree"

@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run is on 8 threads with the flow of its commit. Timing figures are the
+flow's own at the slow corner in func mode, before sign-off, unless the
+record says otherwise. Hold is at the worse of the slow and fast corners.
+Area is standard-cell area without fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Note
+   * - :doc:`01 <01_first_synthesis>`
+     - 2515eb8
+     - Detailed placement
+     - +0.741
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 532,699
+     - Ideal clocks, scan flops unstitched, 51.1% utilization
+   * - :doc:`02 <02_first_tree>`
+     - 2515eb8 + changes
+     - Clock tree
+     - -0.47
+     - 
+     - -2.09
+     - not routed
+     - not routed
+     - 
+     - Engine gate at the pad, 5.4 ns insertion, stopped
+   * - :doc:`03 <03_first_routed>`
+     - 2515eb8 + changes
+     - GDS, sign-off
+     - +0.979
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 588,368
+     - Stock tree, 1.6 ns of core_clk skew, 52.8% utilization
+   * - :doc:`04 <04_balanced_tree>`
+     - 2515eb8 + changes
+     - Clock tree
+     - +0.14
+     - 
+     - +0.08
+     - not routed
+     - not routed
+     - 
+     - Balanced across the engine gate, SRAM gate copies, stopped
+   * - :doc:`05 <05_second_routed>`
+     - 2515eb8 + changes
+     - GDS, sign-off
+     - +1.058
+     - 0
+     - -0.005
+     - 0
+     - 0
+     - 585,683
+     - Balanced tree, gate copies for the SRAMs, 52.7% utilization, sign-off hold -0.061 ns (func, slow)
