@@ -8,56 +8,72 @@ Gold code, transforms the partial sums with a 16-point FFT and accumulates a
 snapshot before it raises LOCK. The host uses SPI. The core runs at 100 MHz
 with six SRAMs in a QFN-64 pad ring, and is implemented as one flat level.
 
-![Placed layout](doc/omegna_acq_placed.png)
+![Routed layout](doc/omegna_acq_routed.png)
 
-The picture is the placed design (`make placed-png`): snapshot SRAMs on the
-north edge, psum SRAMs on the east, grid SRAMs on the south, and the pad ring
-with bond pads.
+The picture is the routed GDS of run 05 (`make routed-png`), with the seal
+ring and fill: snapshot SRAMs on the north edge, psum SRAMs on the east, grid
+SRAMs on the south, the logic between them and the QFN-64 pad ring with bond
+pads. The placed view of run 01 is doc/omegna_acq_placed.png.
 
 ## Targets and measured figures
 
-Figures come from commit f25a7d0 unless a row says otherwise, and each
-names its run. The design is **not signed off**: no `signoff run` has given
-SIGNOFF PASS yet.
+The design is **not signed off**: the last complete `signoff run` (run 05,
+flow variant pass3, made by the flow of commit 1495751 before its pad-strap
+script was narrowed) ended SIGNOFF FAIL with 25
+checks passed and every miss listed in signoff/pending. Figures are from that
+run unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at the slow corner | WNS +0.741 ns, TNS 0 after detailed placement, func mode, ideal clocks, 5% OCV, 300 ps uncertainty | runs/01_first_synthesis.rst |
-| Cells | about 30,000 | 34,476 standard cells at synthesis, 26,841 without buffers; 30,457 placed | runs/01_first_synthesis.rst |
-| LANES | 24 to 32 | 32 | specification, section Size and LANES |
-| Search cost | search_cycles x lanes / 2,097,152 at most 1.10 | 66,954 cycles x 32 = 1.02 | bench run `+test=workload` |
-| Utilization | 53% on the routed design | 51.1% at placement; routed figure open | runs/01_first_synthesis.rst |
-| Die | square, pads outside the I/O ring (R4) | 2,590 um, core 1,850 um | flow/config.mk |
-| Bench | every run passes | 11 of 11 runs, 16 of 16 items | `make test` |
-| Coverage | 90% of lines and branches | passes (11 points uncovered) | `make test` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make test` |
-| Four-state run | no control output unknown after reset | passes, 9.4 million checks | `make xprop` |
-| Insertion, skew, hold buffers, IR drop, DRC, LVS | 3.5 ns, 0.6 ns, 8%, 3% | open: first routed run in progress | |
+| Setup, func | 10 ns at slow, 5% OCV, 300 ps | WNS +0.876 ns slow, +2.922 typ, +3.586 fast | 05 sign-off |
+| Hold, func | slow and fast, 50 ps | -0.061 ns slow at 2 psum pins (open), +0.036 ns fast | 05 sign-off |
+| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +1.945 ns / -2.958 ns at scan_out (open) | 05 sign-off |
+| Hold, scan modes | slow and fast | -2.10 ns on ADC and SPI inputs (open) | 05 sign-off |
+| Insertion, func | at most 3.5 ns | 2.88 ns slow, 1.27 ns fast | 05 own script |
+| Skew, func / scan | at most 0.6 ns | 0.38 ns / 0.78 ns slow (scan open) | 05 own script |
+| Hold buffers | under 8% of cell area | 0.43% (156 buffers) | 05 own script |
+| Utilization | 53% routed | 52.68% | 05 own script |
+| Die | square, pads outside the I/O ring | 2,590 um, core 1,850 um | flow/config.mk |
+| Static IR drop | 3% per rail | 0.14% (1.65 mV), pads as sources | 05 sign-off |
+| Power, workload | | 7.62 mW (3.78 mW clock) | 05 sign-off |
+| Routing, antennas | clean | 0 overflow, 0 router violations, 0 antenna | 05 sign-off |
+| LVS | clean | 23 of 23 items | 05 sign-off |
+| DRC | no marker | density rules and pad-strap vias (open) | 05 sign-off |
+| Cells | about 30,000 | 34,476 at synthesis (26,841 without buffers), 30,457 placed | 01 |
+| LANES | 24 to 32 | 32 | specification, Size and LANES |
+| Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | bench, commit 4406ac7 |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 11 runs pass, coverage passes, 28/30 and 18/20 | CI at commit 1495751 |
+| Four-state run | no control output unknown | passes | CI at commit 1495751 |
+| Scan chains | four, balanced | 1171/1172/1172/1172 flops, all flush at 25 MHz | scan shift simulation on 05 |
 
 ## Status
 
 Closed:
 
 - Specification, interface specification and design review table
-  (R1 to R11 of the plan's review and N1 to N3 of a second reading).
+  (R1 to R11 and N1 to N3).
 - Bit-accurate reference model with its self-test, and the generated cases.
 - Full-size RTL at LANES = 32 with every unit of the plan.
-- Self-checking testbench of 11 runs, passing, with mutants and coverage in
+- Self-checking testbench of 11 runs, passing, with coverage and mutants in
   CI.
-- Constraints for func, scan_shift and scan_capture, and the flow through
-  detailed placement on the designed floorplan, within the timing target at
-  the slow corner.
+- Constraints for func, scan_shift and scan_capture; the flow from synthesis
+  to GDS with scan stitching, clock trees, routing, seal ring and fill; a
+  complete sign-off run in every mode at both corners, misses pending.
+- The project's own scripts: utilization, insertion and skew, clock slew,
+  hold buffers, SRAM clock table, layers and pins, four-state run and scan
+  shift simulation, each seen to fail on a bad input.
 
-Open:
+Open (each in signoff/pending with its figure):
 
-- Scan stitching, clock trees, routing, GDS and a complete `signoff run` in
-  every mode at both corners (first pass in progress).
-- The project's own post-layout scripts are written and shown failing on bad
-  inputs, but have not yet run on a routed database.
-- Four mutants survive (a test-mode clock mux input, one verification
-  advance bit, a psum read flag and a grid read request reset); better tests
-  are being added.
-- RTL freeze and the die outline as a locked goal.
+- Hold in func mode at two psum data pins; port hold, removal and output
+  timing in the scan modes; scan-mode skew.
+- Slew and capacitance at the test_mode net and the SRAM pins.
+- DRC density and pad-strap markers; the record row.
+- The clock trunk is the stock tree, not the planned TopMetal1 spine with
+  Metal5 legs (R11).
+- `routing:top_layer` is listed as a tool row: it counts the kit's TopMetal2
+  bond pads of the signal ports as wires above TopMetal1.
+- Four mutants survive with the bars met; better tests are in progress.
 
 ## Layout of the repository
 
@@ -90,3 +106,4 @@ IHP SG13G2 kit in $PDK_ROOT.
 | `make cases` | Regenerates tests/cases from the model |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make signoff` | Rebuilds to GDS, runs `signoff` and the project's own scripts |
+| `make routed-png` | Draws doc/omegna_acq_routed.png from a routed GDS |
