@@ -73,7 +73,8 @@
       "+test=sweep",
       "+test=buffers",
       "+test=lastpass +grid_rows=512",
-      "+test=decim +grid_rows=512"
+      "+test=decim +grid_rows=512",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

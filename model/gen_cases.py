@@ -163,14 +163,18 @@ def build_cases():
     cases.append(workload)
 
     # lock and nolock, with a decoy in the search snapshot only
+    # The decoy's bin 14 leaves the FFT in an odd output slot (7), which moves
+    # the verification of candidate 1 by an odd number of cycles against a decoy
+    # in an even slot.
     config = model.Config(lanes=LANES, nco_freq=(-0x02000000) & 0xFFFFFFFF, code_base=1800, dwell=4,
                           mag_shift=1, threshold=3600, verify_threshold=5000,
                           verify_en=True, **PRN1)
     true_signal = Signal(10, 2043, -3.0, 1.9)
-    decoy = Signal(13, 100, 2.0, 0.3, stop_line=model.SNAPSHOT_SAMPLES)
+    decoy = Signal(13, 100, -2.0, 0.3, stop_line=model.SNAPSHOT_SAMPLES)
     lock = Case("lock", config, [true_signal, decoy], 20.0, 2)
     lock.checks = [
-        ("decoy is candidate 0", lambda r: (r.peaks[0].row, r.peaks[0].bin) == (346, 2)),
+        ("decoy is candidate 0", lambda r: (r.peaks[0].row, r.peaks[0].bin) == (346, 14)),
+        ("decoy in an odd FFT output slot", lambda r: (r.peaks[0].bin & 8) != 0),
         ("lock on candidate 1", lambda r: r.locked and r.lock_cand == 1),
         ("lock phase is 2043 + 4096 mod 2046", lambda r: r.lock_phase == (2043 + 4096) % 2046),
         ("lock bin 13", lambda r: r.lock_bin == 13),

@@ -113,10 +113,14 @@ module omegna_acq_tb;
   // CORE CLOCK
   real core_period = 10.0;
   longint core_cycles = 0;
+  bit core_hold = 0;   // holds core_clk low from its next falling edge
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!(core_hold && !core_clk)) core_clk = ~core_clk;
+    end
   end
 
   always @(posedge core_clk) core_cycles = core_cycles + 1;
@@ -150,7 +154,7 @@ module omegna_acq_tb;
   int scan_out_high = 0;
 
   always @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && !test_mode) begin
       scan_out_cycles = scan_out_cycles + 1;
       if (scan_out != 0) scan_out_high = scan_out_high + 1;
     end
@@ -224,6 +228,7 @@ module omegna_acq_tb;
   // ADC CLOCK
   bit adc_enable = 1;
   bit adc_stopped = 1;
+  bit adc_on_core = 0;   // test mode: the stream follows core_clk
 
   initial forever begin
     adc_stopped = 1;
@@ -265,7 +270,7 @@ module omegna_acq_tb;
       void'(plan_lines.pop_front());
       void'(plan_mark.pop_front());
     end
-    if (capture_edge < 0 || !adc_enable || plan_lines.size() == 0) return 0;
+    if (capture_edge < 0 || !(adc_enable || adc_on_core) || plan_lines.size() == 0) return 0;
     if (plan_mark[0]) begin
       mark_edge = capture_edge;
       plan_mark[0] = 0;
@@ -288,6 +293,15 @@ module omegna_acq_tb;
     adc_edge = adc_edge + 1;
     #(ADC_LAUNCH);
     {adc_valid, adc_i, adc_q} = next_line(adc_edge + 1);
+  end
+
+  // In test mode the front end samples the pads on core_clk, and lines are launched 1 ns after its rising edge.
+  always @(posedge core_clk) begin
+    if (adc_on_core) begin
+      adc_edge = adc_edge + 1;
+      #1;
+      {adc_valid, adc_i, adc_q} = next_line(adc_edge + 1);
+    end
   end
 
   task automatic adc_stop();
@@ -1568,6 +1582,160 @@ module omegna_acq_tb;
     reg_write(ADDR_CTRL, 0);
   endtask
 
+  // TEST MODE
+  // With test_mode high the ADC and SPI logic run on core_clk and core_rst_n reaches every flop directly. The bench
+  // switches modes only while core_clk, adc_clk and spi_sclk are all low, so no clock mux makes an edge.
+  task automatic set_test_mode(bit on);
+    @(negedge core_clk);
+    #1;
+    test_mode = on;
+  endtask
+
+  // An SPI frame in test mode: bits change after the falling edge of core_clk and are sampled at its rising edge, as
+  // with SCLK in mode 0.
+  task automatic core_frame(input int bits, input logic [47:0] mosi_bits, output logic [47:0] miso_bits);
+    miso_bits = 0;
+    spi_edge = 0;
+    @(negedge core_clk);
+    spi_cs_n = 0;
+    spi_mosi = mosi_bits[bits - 1];
+    for (int n = 0; n < bits; n++) begin
+      @(posedge core_clk);
+      miso_bits[bits - 1 - n] = spi_miso;
+      spi_edge = n + 1;
+      @(negedge core_clk);
+      if (n + 1 < bits) spi_mosi = mosi_bits[bits - 2 - n];
+    end
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    repeat (8) @(negedge core_clk);
+    spi_cs_rise_time = $realtime;
+  endtask
+
+  task automatic core_write(input logic [6:0] addr, input logic [31:0] data);
+    logic [47:0] miso_bits;
+    core_frame(40, {8'h00, 1'b0, addr, data}, miso_bits);
+  endtask
+
+  task automatic core_read(input logic [6:0] addr, output logic [31:0] data);
+    logic [47:0] miso_bits;
+    core_frame(48, {1'b1, addr, 40'h0}, miso_bits);
+    data = miso_bits[31:0];
+    miso_frames = miso_frames + 1;
+    if (miso_bits[46:32] != 0) begin
+      miso_errors = miso_errors + 1;
+      if (miso_errors <= 4) $display("  FAIL MISO high during the command or dummy byte of a test-mode read of 0x%02h: 0x%04h", addr, miso_bits[47:32]);
+    end
+  endtask
+
+  task automatic core_expect(string what, logic [6:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    core_read(addr, value);
+    check({"test mode: ", what}, value & mask, expected & mask);
+  endtask
+
+  // A GRID_DATA read in test mode, cut after a number of rising edges by a core reset with core_clk stopped. The
+  // read is made at the 8th edge, and the grid request crosses reg_file a few cycles later, so cuts from the 8th to
+  // the 16th edge catch every stage of it.
+  task automatic core_read_cut(int edges);
+    logic [7:0] command = {1'b1, ADDR_GRID_DATA};
+    spi_edge = 0;
+    @(negedge core_clk);
+    spi_cs_n = 0;
+    spi_mosi = 1'b1;
+    for (int n = 0; n < edges; n++) begin
+      @(posedge core_clk);
+      spi_edge = n + 1;
+      @(negedge core_clk);
+      spi_mosi = (n + 1 < 8) ? command[6 - n] : 1'b0;
+    end
+    core_hold = 1;
+    #(core_period);
+    core_rst_n = 0;
+    #(CORE_RESET);
+    core_rst_n = 1;
+    #(core_period);
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #(SPI_CS_RESET);
+    core_hold = 0;
+    repeat (8) @(negedge core_clk);
+  endtask
+
+  task automatic test_testmode();
+    logic [31:0] data;
+    int lead = 100;
+    int gap = 3;
+    load_case("lastpass");
+    read_lanes();
+    case_check_lanes();
+    if (case_decim != 0) abort_run("the test-mode capture assumes DECIM 0");
+
+    // CAPTURE ON CORE_CLK
+    // The front end leaves ADC_RST with adc_clk stopped, so it is still held by its synchronizer when test mode
+    // bypasses it, and capture edge 0 is the first rising edge of core_clk in test mode. Noise, a gap and then one
+    // snapshot of the case are streamed, so the snapshot restarts at the case's first line.
+    $display("snapshot captured on core_clk in test mode");
+    case_configure();
+    reg_write(ADDR_IRQ_EN, SEARCH_DONE);
+    adc_stop();
+    reg_write(ADDR_CTRL, case_ctrl & ~CTRL_ADC_RST);
+    #200;
+    expect_reg("STATUS before test mode", ADDR_STATUS, 0, BUSY | BUF0_FULL | BUF1_FULL);
+    plan_clear();
+    plan_add(NOISE, lead, 1);
+    plan_add(IDLE, gap);
+    plan_add(CASE, SNAPSHOT);
+    plan_add(IDLE, -1);
+    case_line = 0;
+    case_edge = -1;
+    set_test_mode(1);
+    adc_edge = -1;
+    adc_on_core = 1;
+    {adc_valid, adc_i, adc_q} = next_line(0);
+    while (adc_edge < lead + gap + SNAPSHOT + 16) @(posedge core_clk);
+    check("test mode: case starts after the gap, core_clk edges", case_edge, lead + gap);
+
+    // SPI ON CORE_CLK
+    core_expect("STATUS with the snapshot captured", ADDR_STATUS, BUF0_FULL, BUSY | BUF0_FULL | BUF1_FULL);
+    core_write(ADDR_IRQ_EN, SEARCH_DONE | DROP);
+    core_expect("IRQ_EN written and read", ADDR_IRQ_EN, SEARCH_DONE | DROP);
+    core_expect("ID", ADDR_ID, reset_value(ADDR_ID));
+    @(negedge core_clk);
+    adc_on_core = 0;
+    {adc_valid, adc_i, adc_q} = 0;
+    set_test_mode(0);
+
+    // SEARCH IN FUNC MODE
+    // The idle engine keeps the captured buffer, since the other one never fills.
+    expect_reg("IRQ_EN written in test mode", ADDR_IRQ_EN, SEARCH_DONE | DROP);
+    reg_write(ADDR_IRQ_EN, SEARCH_DONE);
+    expect_reg("STATUS after test mode", ADDR_STATUS, BUF0_FULL, BUSY | BUF0_FULL | BUF1_FULL | EVENTS);
+    search_start(case_ctrl);
+    wait_irq("SEARCH_DONE", 400000);
+    check_search_results(0, 0);
+    check_peak_rows();
+
+    // CORE RESET WITH CORE_CLK STOPPED
+    // core_rst_n must clear every flop without a clock edge, since no synchronizer stands in the way in test mode.
+    // A GRID_DATA read cut by the reset makes no access, so GRID_PTR reads 0 once the clock runs again.
+    $display("core reset with core_clk stopped in test mode");
+    set_test_mode(1);
+    core_write(ADDR_GRID_PTR, 32'h40);
+    core_read(ADDR_GRID_DATA, data);
+    core_expect("GRID_PTR after one GRID_DATA read", ADDR_GRID_PTR, 32'h41);
+    for (int edges = 8; edges <= 16; edges++) begin
+      core_write(ADDR_IRQ_EN, EVENTS);
+      core_read_cut(edges);
+      core_expect($sformatf("GRID_PTR after a GRID_DATA read cut at edge %0d", edges), ADDR_GRID_PTR, 0);
+      core_expect("IRQ_EN after the core reset", ADDR_IRQ_EN, 0);
+    end
+    set_test_mode(0);
+    #(20 * core_period);
+    check("status pins after the test-mode resets", {status_irq, status_lock}, 0);
+    check_reset_values("after the test-mode resets");
+  endtask
+
   // MAIN
   initial begin
     real watchdog_ms = 60.0;
@@ -1602,6 +1770,7 @@ module omegna_acq_tb;
     else if (test_name == "sweep") test_sweep();
     else if (test_name == "framing") test_framing();
     else if (test_name == "buffers") test_buffers();
+    else if (test_name == "testmode") test_testmode();
     else if (test_name == "lastpass") test_case("lastpass");
     else if (test_name == "decim") test_case("decim");
     else abort_run({"unknown test ", test_name});
