@@ -42,7 +42,7 @@ run unless the row names another.
 | Cells | about 30,000 | 34,476 at synthesis (26,841 without buffers), 30,457 placed | 01 |
 | LANES | 24 to 32 | 32 | specification, Size and LANES |
 | Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | bench, commit 4406ac7 |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 11 runs pass, coverage passes, 28/30 and 18/20 | CI at commit 1495751 |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass, 99.3% lines and 98.3% branches, 30/30 and 19/20 | function run on the bench of commit 068b2e0 |
 | Four-state run | no control output unknown | passes | CI at commit 1495751 |
 | Scan chains | four, balanced | 1171/1172/1172/1172 flops, all flush at 25 MHz | scan shift simulation on 05 |
 
@@ -63,6 +63,10 @@ Closed:
   hold buffers, SRAM clock table, layers and pins, four-state run and scan
   shift simulation, each seen to fail on a bad input.
 
+RTL freeze is declared at commit 4406ac7 (runs/rtl_freeze.rst), with the
+outline at which the routed design reaches 52.7%: die 2,590 x 2,590 um,
+core 1,850 um a side.
+
 Open (each in signoff/pending with its figure):
 
 - Hold in func mode at two psum data pins; port hold, removal and output
@@ -73,7 +77,9 @@ Open (each in signoff/pending with its figure):
   Metal5 legs (R11).
 - `routing:top_layer` is listed as a tool row: it counts the kit's TopMetal2
   bond pads of the signal ports as wires above TopMetal1.
-- Four mutants survive with the bars met; better tests are in progress.
+- One mutant survives (psum_buffer read_last inverted on its flop output),
+  for which the bench author's argument is that no reachable schedule shows
+  it; a proof did not finish, so it stays listed here.
 
 ## Layout of the repository
 
