@@ -18,6 +18,8 @@ source constraints/environment.sdc
 # CORE_CLK
 set scan_input_max 2.0
 set scan_output_max 2.0
+set test_input_min 3.0
+set test_input_max 5.0
 source constraints/core_ports.sdc
 source constraints/test_ports.sdc
 
@@ -26,3 +28,10 @@ source constraints/test_ports.sdc
 # strobes spi_miso one core_clk period after the capture edge.
 set_multicycle_path 2 -setup -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -to [get_ports spi_miso]
+
+# SCAN OUTPUTS
+# The tester strobes scan_out in shift cycles only, so the bit that a capture
+# edge puts on a chain end is read in the following shift period at the
+# earliest. One more capture period is allowed for it.
+set_multicycle_path 2 -setup -to [get_ports {scan_out[*]}]
+set_multicycle_path 1 -hold -to [get_ports {scan_out[*]}]

@@ -13,10 +13,16 @@ set_case_analysis 1 [get_ports scan_en]
 # core_clk, so the tester holds them low.
 set_case_analysis 0 [get_ports {adc_clk spi_sclk}]
 
+# spi_cs_n high clears the SPI bit counter and input shift register (37
+# flops) in test mode too, so the tester holds it low while shifting.
+set_case_analysis 0 [get_ports spi_cs_n]
+
 source constraints/environment.sdc
 
 # CORE_CLK
 set scan_input_max 8.0
 set scan_output_max 8.0
+set test_input_min 3.0
+set test_input_max 8.0
 source constraints/core_ports.sdc
 source constraints/test_ports.sdc

@@ -2,6 +2,7 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/$(or $(FLOW_VARIANT),base)
 FLOW_REPORTS = $(FLOW_WORK)/reports
+FLOW_VARIANT_REPORTS = $(FLOW_REPORTS)/ihp-sg13g2/omegna_acq/$(or $(FLOW_VARIANT),base)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
@@ -86,7 +87,7 @@ signoff-run:
 
 own-checks:
 	mkdir -p $(OWN_OUT)
-	cd $(FLOW_ROOT) && failed=0; \
+	cd $(FLOW_ROOT) && export ODB=$(FLOW_RESULTS)/6_final.odb && failed=0; \
 	for script in utilization hold_buffers layers_pins; do \
 	  $(OPENROAD) scripts/$$script.tcl > $(OWN_OUT)/$$script.log 2>&1 || failed=1; \
 	  tail -n 3 $(OWN_OUT)/$$script.log; \
@@ -103,4 +104,7 @@ own-checks:
 	tail -n 3 $(OWN_OUT)/sram_clock_table.log; \
 	scripts/xprop_sim.sh --out $(OWN_OUT)/xprop > $(OWN_OUT)/xprop.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/xprop.log; \
+	scripts/scan_shift_sim.sh --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \
+	  --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.log 2>&1 || failed=1; \
+	tail -n 3 $(OWN_OUT)/scan_shift.log; \
 	exit $$failed

@@ -88,7 +88,36 @@ def tiles(area, width, height, pitch_x, pitch_y, offset=(0.0, 0.0)):
     return boxes.inside(area)
 
 
-def fill_metal(number, clearance, width, pitch, avoid_macros):
+def legal(shapes, min_width, min_space):
+    """Drops every piece that is narrower than min_width, or nearer than
+    min_space to another, measured corner to corner too."""
+    narrow = shapes.width_check(um(min_width)).polygons(1)
+    close = shapes.space_check(um(min_space)).polygons(1)
+    return shapes.not_interacting(narrow + close)
+
+
+def pieces(area, pitch, gap, min_width, min_space):
+    """The free area cut by a mesh of gap-wide lanes into pieces of at most
+    pitch - gap on a side, less every part narrower than min_width."""
+    frame = die
+    lanes = db.Region()
+    position = frame.left
+    while position < frame.right:
+        lanes.insert(db.Box(position, frame.bottom, position + um(gap), frame.top))
+        position += um(pitch)
+    position = frame.bottom
+    while position < frame.top:
+        lanes.insert(db.Box(frame.left, position, frame.right, position + um(gap)))
+        position += um(pitch)
+    cut = area - lanes
+    half = um(min_width / 2.0)
+
+    # The opening keeps staircase necks that are narrow across the diagonal,
+    # and leaves pieces that meet corner to corner.
+    return legal(cut.sized(-half).sized(half), min_width, min_space)
+
+
+def metal_area(number, clearance, avoid_macros):
     drawn = db.Region(top.begin_shapes_rec(layer(number, 0)))
     drawn += db.Region(top.begin_shapes_rec(layer(number, 2)))
     blocked = drawn.sized(um(clearance))
@@ -96,28 +125,38 @@ def fill_metal(number, clearance, width, pitch, avoid_macros):
     blocked += pads.sized(um(2.0))
     if avoid_macros:
         blocked += macros.sized(um(2.0))
-    area = inner - blocked
-    shapes = tiles(area, width, width, pitch, pitch)
+    return inner - blocked
+
+
+def insert_fill(number, shapes):
     top.shapes(layer(number, 22)).insert(shapes)
-    print(f"layer {number}: {shapes.count()} fill shapes")
+    print(f"layer {number}: {shapes.count()} fill shapes, {shapes.area() * dbu * dbu:.0f} um2")
 
 
 # METAL FILL
-for number in (8, 10, 30, 50, 67):
-    fill_metal(number, 1.0, 4.0, 5.2, True)
+# Metal1 and Metal2 leave no 4 um square free between the rails and follow
+# pins of the filler rows, so their fill is the free area itself, cut into
+# pieces of at most 4 um and down to 1 um wide. Metal3 and Metal4 get the
+# same cut on a wider lane, to keep their global density under 60%.
+for number, pitch, gap in ((8, 5.0, 1.0), (10, 5.0, 1.0), (30, 5.2, 1.2), (50, 5.2, 1.2)):
+    insert_fill(number, pieces(metal_area(number, 0.6, True), pitch, gap, 1.0, 0.42))
+insert_fill(67, tiles(metal_area(67, 1.0, True), 4.0, 4.0, 5.2, 5.2))
 for number in (126, 134):
-    fill_metal(number, 3.5, 8.0, 11.5, False)
+    insert_fill(number, tiles(metal_area(number, 3.5, False), 8.0, 8.0, 11.5, 11.5))
 
 # ACTIV AND POLY FILL
 # Only outside every cell, in the channel between core and pads, the macro
-# halos and between the bond pads. Activ and GatPoly tiles sit on
-# interleaved grids so that they never overlap.
+# halos and between the bond pads. Each GatPoly piece covers an Activ piece
+# with 0.3 um to spare on every side, and the GatPoly pieces keep the 0.8 um
+# that the kit asks between them.
 device_area = inner - cells.sized(um(2.0))
-activ = tiles(device_area, 3.4, 3.4, 10.0, 10.0)
-poly = tiles(device_area, 3.0, 3.0, 10.0, 10.0, (5.0, 5.0))
+activ = pieces(device_area, 5.6, 1.4, 1.4, 1.0)
+poly = legal(activ.sized(um(0.3)), 0.7, 0.8)
+activ = activ.inside(poly)
 top.shapes(layer(1, 22)).insert(activ)
 top.shapes(layer(5, 22)).insert(poly)
-print(f"activ fill {activ.count()}, gatpoly fill {poly.count()}")
+print(f"activ fill {activ.count()} ({activ.area() * dbu * dbu:.0f} um2), "
+      f"gatpoly fill {poly.count()} ({poly.area() * dbu * dbu:.0f} um2)")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False

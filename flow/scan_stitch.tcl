@@ -125,7 +125,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # they launch half a period before the next rising edge.
 set scan_enable [pad_net u_pad_scan_en p2c]
 set test_mode [pad_net u_pad_test_mode p2c]
-set report [open [file join $::env(WORK_HOME) reports scan_chains.txt] w]
+set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 set latch_count 0
 set chain 0
 foreach members $chains {

@@ -69,3 +69,13 @@ Area is standard-cell area without fillers.
      - 0
      - 585,683
      - Balanced tree, gate copies for the SRAMs, 52.7% utilization, sign-off hold -0.061 ns (func, slow)
+   * - :doc:`06 <06_fill_and_test_timing>`
+     - db4aa55 + changes
+     - GDS fill of run 05, sign-off
+     - +1.058
+     - 0
+     - -0.005
+     - 0
+     - 0
+     - 585,683
+     - Run 05 layout with denser fill and scan-mode tester terms, sign-off hold -0.093 ns (scan, fast), density rules met

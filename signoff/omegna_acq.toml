@@ -46,7 +46,10 @@ sdc = ["constraints/scan_capture.sdc"]
 # TEST PORT BUDGETS
 # The tester drives and strobes every pin against core_clk in the scan modes,
 # with a fifth of the period at each side; scan pins keep the same budget in
-# func mode, where they only reach the scan inputs of the flops.
+# func mode, where they only reach the scan inputs of the flops. The ADC and
+# SPI inputs reach flops that the test clock muxes clock about 2.5 ns after
+# the core_clk pin, so the tester drives them from 3 ns after the edge, up to
+# 8 ns in shift and 5 ns in capture. spi_cs_n is held low in shift.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "scan_capture"]
@@ -70,32 +73,32 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "adc_*"
 modes = ["scan_capture"]
-input_ns = [0.0, 2.0]
+input_ns = [3.0, 5.0]
 
 [[timing.port]]
 name = "adc_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 8.0]
+input_ns = [3.0, 8.0]
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["scan_capture"]
-input_ns = [0.0, 2.0]
+input_ns = [3.0, 5.0]
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["scan_shift"]
-input_ns = [0.0, 8.0]
+input_ns = [3.0, 8.0]
 
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["scan_capture"]
-input_ns = [0.0, 2.0]
+input_ns = [3.0, 5.0]
 
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["scan_shift"]
-input_ns = [0.0, 8.0]
+input_ns = [3.0, 8.0]
 
 [[timing.port]]
 name = "spi_miso"
