@@ -17,18 +17,18 @@ pads. The placed view of run 01 is doc/omegna_acq_placed.png.
 
 ## Targets and measured figures
 
-The design is **not signed off**: the last complete `signoff run` (run 05,
-flow variant pass3, made by the flow of commit 1495751 before its pad-strap
-script was narrowed) ended SIGNOFF FAIL with 25
-checks passed and every miss listed in signoff/pending. Figures are from that
-run unless the row names another.
+The design is **not signed off**. The last complete `signoff run` (run 06,
+flow variant pass4: the routed layout of run 05 with the fill and the
+scan-mode constraints of commit 2527baf) ended SIGNOFF FAIL with 25 checks
+passed; its misses are in signoff/pending. Figures are from run 05 or run 06
+as each row says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, func | 10 ns at slow, 5% OCV, 300 ps | WNS +0.876 ns slow, +2.922 typ, +3.586 fast | 05 sign-off |
 | Hold, func | slow and fast, 50 ps | -0.061 ns slow at 2 psum pins (open), +0.036 ns fast | 05 sign-off |
-| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +1.945 ns / -2.958 ns at scan_out (open) | 05 sign-off |
-| Hold, scan modes | slow and fast | -2.10 ns on ADC and SPI inputs (open) | 05 sign-off |
+| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +1.945 ns / +1.065 ns | 06 sign-off |
+| Hold, scan modes | slow and fast | -0.093 ns fast on 9 SPI-to-core endpoints (open) | 06 sign-off |
 | Insertion, func | at most 3.5 ns | 2.88 ns slow, 1.27 ns fast | 05 own script |
 | Skew, func / scan | at most 0.6 ns | 0.38 ns / 0.78 ns slow (scan open) | 05 own script |
 | Hold buffers | under 8% of cell area | 0.43% (156 buffers) | 05 own script |
@@ -38,7 +38,7 @@ run unless the row names another.
 | Power, workload | | 7.62 mW (3.78 mW clock) | 05 sign-off |
 | Routing, antennas | clean | 0 overflow, 0 router violations, 0 antenna | 05 sign-off |
 | LVS | clean | 23 of 23 items | 05 sign-off |
-| DRC | no marker | density rules and pad-strap vias (open) | 05 sign-off |
+| DRC | no marker | every density rule passes; 32 pad-strap markers (TM1.b, TV2) open until the layout is rebuilt | 06 sign-off |
 | Cells | about 30,000 | 34,476 at synthesis (26,841 without buffers), 30,457 placed | 01 |
 | LANES | 24 to 32 | 32 | specification, Size and LANES |
 | Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | bench, commit 4406ac7 |
@@ -69,10 +69,13 @@ core 1,850 um a side.
 
 Open (each in signoff/pending with its figure):
 
-- Hold in func mode at two psum data pins; port hold, removal and output
-  timing in the scan modes; scan-mode skew.
+- Hold in func mode at two psum data pins (-0.061 ns); small hold misses in
+  the scan modes (-0.093 ns); scan-mode skew 0.78 ns.
 - Slew and capacitance at the test_mode net and the SRAM pins.
-- DRC density and pad-strap markers; the record row.
+- Pad-strap DRC markers (the strap script is fixed, the layout not yet
+  rebuilt); the record row.
+- The locked cell figure (60,000) differs from the requirements' about
+  30,000; it stands as a project row in signoff/pending.
 - The clock trunk is the stock tree, not the planned TopMetal1 spine with
   Metal5 legs (R11).
 - `routing:top_layer` is listed as a tool row: it counts the kit's TopMetal2
