@@ -704,6 +704,36 @@ Power grid
 Metal1 followpins, TopMetal1 vertical straps and TopMetal2 horizontal straps
 with a core ring are fed from the 8 VDD and 8 VSS pads only. Metal5 horizontal
 straps over each SRAM cross its VDD!, VDDARRAY! and VSS! pins on Metal4 and
-join the TopMetal1 straps above. The TopMetal1 pattern leaves a channel at the
-core centre for the clock spine. The static drop limit is 3% of 1.2 V (36 mV)
-per rail.
+join the TopMetal1 straps above. The TopMetal1 pattern leaves a 91 um channel
+between strap pairs, centred on the clock spine 30 um inside the west core
+edge. The static drop limit is 3% of 1.2 V (36 mV) per rail.
+
+Clock trees
+-----------
+
+core_clk enters at the west end of the north side. TopMetal1 runs upright
+(design review R11), so the trunk is built as three repeaters fixed before
+placement: one at the top of the spine near the pad, one 30 um inside the
+west core edge level with the core centre, and one beside the engine clock
+gate at the core centre, whose output is the root of the core_clk tree. The
+spine between the first two is routed on TopMetal1, the leg from the second
+to the third on Metal5. Every clock net above the leaf level, the trunk and
+the upper levels of the three trees, routes on Metal5 across and TopMetal1
+upright; the leaf nets to flops and SRAMs use Metal2 to Metal5 like the
+signals. Insertion counts from the pad, through the trunk, to each flop and
+SRAM clock pin.
+
+Below the root the tree is balanced across the engine clock gate. Each SRAM
+clock pin on the gated clock has its own copy of the gate beside it, driven
+from an early point of the ungated tree and followed by a buffer at the pin,
+and is scheduled ahead of the flops by the SRAM offset (about 0.8 ns at the
+slow corner). The adc_clk and spi_sclk trees start at their test clock muxes,
+which sit at their own pads; in the scan modes the muxes take core_clk from
+an early branch, so those flops arrive with the core flops. The falling-edge
+MISO flops sit behind inverters on a short branch of their own from the SPI
+mux, since the core_clk pad passes a falling edge about 0.65 ns later than a
+rising one at the slow corner.
+
+The test_mode net is constant in every mode but reaches the clock muxes, the
+engine gate and its copies, the reset muxes and the scan output gates, so
+its pad drives a buffer tree grouped by location.

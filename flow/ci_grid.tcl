@@ -22,7 +22,11 @@ foreach inst [$block getInsts] {
 
 # GRID
 # Standard cells are not on their rows until detailed placement, so the grid is
-# checked with the pads and SRAMs alone.
+# checked with the pads and SRAMs alone. The clock trunk's nets are kept from
+# repair, which also bars removing their cells, so the mark is lifted first.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
     odb::dbInst_destroy $inst

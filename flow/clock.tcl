@@ -21,6 +21,25 @@ proc net_driver {net} {
   return NULL
 }
 
+# The trunk's nets are kept from repair (flow/clock_cells.tcl), so a branch
+# that taps one lifts the mark while its pin moves.
+proc connect_pin {iterm net} {
+  set kept {}
+  foreach candidate [list $net [$iterm getNet]] {
+    if {$candidate ne "NULL" && [$candidate isDoNotTouch]} {
+      $candidate setDoNotTouch 0
+      lappend kept $candidate
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach candidate $kept {
+    $candidate setDoNotTouch 1
+  }
+}
+
 # Nets of the tree below a root net, with the leaf pins they drive.
 proc tree_nets {root} {
   set nets [list $root]
@@ -146,6 +165,9 @@ puts [format "Clock: engine flops %.3f ns, ungated flops %.3f ns before balancin
 if {![llength $ungated_pins] || ![llength $engine_pins]} {
   error "No flops found on the ungated or the engine tree."
 }
+if {[string match clktrunk_* [[[net_driver $subtree] getInst] getName]]} {
+  error "The ungated flops share no net below the clock trunk, so balancing would delay the engine flops too."
+}
 while {$subtree ne $ungated_root && [mean_arrival $ungated_pins] < $engine_mean - $balance_tolerance && $added < $balance_limit} {
   # The subtree's first buffer is fed through one more buffer beside it.
   set feed [net_driver $subtree]
@@ -164,6 +186,121 @@ while {$subtree ne $ungated_root && [mean_arrival $ungated_pins] < $engine_mean 
 }
 puts [format "Clock: %d balancing buffers, engine flops %.3f ns, ungated flops %.3f ns" \
   $added [mean_arrival $engine_pins] [mean_arrival $ungated_pins]]
+
+# LOAD GROUPS
+# Loads are split by location into groups of at most `limit`: the set is cut
+# at the median across its longer side until every part is small enough.
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  return $loads
+}
+
+# Hangs each group of loads on a buffer of its own at the group's centre, level
+# by level, until the net's driver sees at most `limit` loads. Returns the
+# number of buffers added.
+proc buffer_by_location {net master_name prefix limit sig_type} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  set loads [input_loads $net]
+  while {[llength $loads] > $limit} {
+    set next {}
+    foreach group [load_groups $loads $limit] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group])}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$added]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block ${prefix}_${added}_net]
+      $group_net setSigType $sig_type
+      foreach load $group {
+        [lindex $load 2] connect $group_net
+      }
+      [$buffer findITerm X] connect $group_net
+      [$buffer findITerm A] connect $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr added
+    }
+    set loads $next
+  }
+  return $added
+}
+
+# TEST CLOCK MUX OUTPUTS
+# A mux cell is weak, and the tree builder puts the root buffer of its tree at
+# the middle of the domain's flops, so the mux drove a long wire. A strong
+# buffer beside each mux now drives the tree instead.
+foreach mux {u_clock_ctrl.u_adc_clk_mux.u_cell u_clock_ctrl.u_spi_clk_mux.u_cell} {
+  set output [[$block findInst $mux] findITerm X]
+  set net [$output getNet]
+  set name clkmux_[lindex [split $mux .] 1]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  lassign [$output getAvgXY] found x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driven setSigType CLOCK
+  foreach load [input_loads $net] {
+    [lindex $load 2] connect $driven
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $driven
+}
+estimate_parasitics -placement
+
+# FALLING-EDGE FLOPS
+# The MISO flops capture on the falling SPI clock, each behind an inverter at
+# a leaf of the SPI tree. In the scan modes they see core_clk's falling edge,
+# which the core_clk pad passes about 0.65 ns later than the rising one at the
+# slow corner, so behind a full-depth leaf they arrive last of all the core_clk
+# flops. Their inverters leave the leaves and hang on a two-level branch of
+# their own from the test clock mux output instead.
+set spi_root [[[$block findInst u_clock_ctrl.u_spi_clk_mux.u_cell] findITerm X] getNet]
+set inverters {}
+foreach net [tree_nets $spi_root] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend inverters $iterm
+  }
+}
+set negedge_net [odb::dbNet_create $block clkneg_root_net]
+$negedge_net setSigType CLOCK
+foreach iterm $inverters {
+  $iterm disconnect
+  $iterm connect $negedge_net
+}
+set negedge_root [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clkneg_root]
+lassign [[[$block findInst u_clock_ctrl.u_spi_clk_mux.u_cell] findITerm X] getAvgXY] found x y
+$negedge_root setLocation $x $y
+$negedge_root setPlacementStatus PLACED
+[$negedge_root findITerm A] connect $spi_root
+[$negedge_root findITerm X] connect $negedge_net
+set negedge_buffers [buffer_by_location $negedge_net $balance_buffer clkneg 8 CLOCK]
+estimate_parasitics -placement
+puts [format "Clock: %d falling-edge inverters on their own branch, %d buffers" [llength $inverters] [expr {$negedge_buffers + 1}]]
 
 # TARGETS
 # An SRAM clock pin comes sram_clock_offset ahead of its clock's mean flop
@@ -232,7 +369,7 @@ dict for {pin_name entry} $::clock_detached {
     set driver [net_driver $net]
     lassign [expr {$driver eq "NULL" ? [list 1 $x $y] : [$driver getAvgXY]}] found tap_x tap_y
     $buffer setLocation $tap_x $tap_y
-    [$buffer findITerm A] connect $net
+    connect_pin [$buffer findITerm A] $net
     estimate_parasitics -placement
     set arrival [pin_arrival $scheduled]
     dict set tried $index $arrival
@@ -246,7 +383,7 @@ dict for {pin_name entry} $::clock_detached {
     incr index [expr {$arrival > $target ? 1 : -1}]
   }
   $buffer setLocation {*}$best_location
-  [$buffer findITerm A] connect $best_net
+  connect_pin [$buffer findITerm A] $best_net
   estimate_parasitics -placement
 
   # A sink that is still early even on the latest tap, such as a mux input
@@ -259,9 +396,9 @@ dict for {pin_name entry} $::clock_detached {
     set pad_net [odb::dbNet_create $block ${name}_pad${padding}_net]
     $pad_net setSigType CLOCK
     set feed [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] connect $pad_net
+    connect_pin [$buffer findITerm A] $pad_net
     [$pad findITerm X] connect $pad_net
-    [$pad findITerm A] connect $feed
+    connect_pin [$pad findITerm A] $feed
     estimate_parasitics -placement
     incr padding
   }
@@ -282,35 +419,34 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ($driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]])} {
     continue
   }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clksplit_$split]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block clksplit_${split}_net]
-    $group_net setSigType CLOCK
-    foreach load $group {
-      [lindex $load 2] connect $group_net
-    }
-    [$buffer findITerm X] connect $group_net
-    [$buffer findITerm A] connect $net
-    incr split
+  if {[llength [input_loads $net]] > 8} {
+    incr split [buffer_by_location $net $balance_buffer clksplit_[$net getId] 8 [$net getSigType]]
   }
 }
 puts "Clock: $split buffers split clock nets over a fanout of 8"
+
+# TEST MODE
+# test_mode is constant in every mode, so timing repair leaves its net alone,
+# yet it reaches the clock muxes, the engine gate and its SRAM copies, the
+# reset muxes and the scan output gates all over the core. Its pad drives one
+# buffer, which feeds a tree of buffers grouped by location.
+set test_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set test_loads [llength [input_loads $test_net]]
+set test_buffers [buffer_by_location $test_net sg13g2_buf_4 testmode 8 SIGNAL]
+if {[llength [input_loads $test_net]] > 1} {
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] testmode_root]
+  lassign [[[$block findInst u_pad_test_mode] findITerm p2c] getAvgXY] found x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block testmode_root_net]
+  foreach load [input_loads $test_net] {
+    [lindex $load 2] connect $root_net
+  }
+  [$root findITerm X] connect $root_net
+  [$root findITerm A] connect $test_net
+  incr test_buffers
+}
+puts "Clock: test_mode reaches $test_loads pins through $test_buffers buffers"
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean register arrival, which exists only once the
@@ -321,6 +457,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+# Setup and hold in the flow's constraints. Hold in the scan modes, where the
+# test clock muxes put the SPI and ADC flops on core_clk, is repaired by the
+# ECO stage on the routed design (flow/eco_repair.tcl).
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

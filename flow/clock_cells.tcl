@@ -45,3 +45,41 @@ place_at_pad u_clock_ctrl.u_adc_clk_mux.u_cell u_pad_adc_clk
 place_at_pad u_clock_ctrl.u_spi_clk_mux.u_cell u_pad_spi_sclk
 set core [[ord::get_db_block] getCoreArea]
 place_near u_clock_ctrl.u_engine_gate.u_cell [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# CLOCK TRUNK
+# The core_clk pad drives a repeater near it. That repeater drives the
+# TopMetal1 spine down to a second one level with the core centre, which
+# drives the Metal5 leg east to the third, next to the engine gate, whose
+# output is the root of the tree. The repeaters are fixed here, before
+# placement, and their nets are kept from repair, so that the tree builder
+# starts at the centre and the router gives the spine and the leg the clock
+# layers (flow/fastroute.tcl). Insertion counts from the pad through all three.
+proc add_trunk_repeater {name input_net} {
+  set block [ord::get_db_block]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+  }
+  [$repeater findITerm A] connect $input_net
+  [$repeater findITerm X] connect $output_net
+  $input_net setDoNotTouch 1
+  return $repeater
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+# The first repeater sits at the top of the spine, east of the ADC clock mux
+# in the corner.
+add_trunk_repeater clktrunk_pad $pad_net
+place_near clktrunk_pad [dbu [trunk_spine_x]] [expr {[$core yMax] - [dbu 10.0]}]
+add_trunk_repeater clktrunk_spine [$block findNet clktrunk_pad_net]
+place_near clktrunk_spine [dbu [trunk_spine_x]] $centre_y
+add_trunk_repeater clktrunk_centre [$block findNet clktrunk_spine_net]
+place_near clktrunk_centre [expr {([$core xMin] + [$core xMax]) / 2 - [dbu $trunk_root_offset]}] $centre_y

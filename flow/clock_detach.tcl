@@ -44,14 +44,27 @@ foreach inst [$block getInsts] {
     set gated [odb::dbNet_create $block ${name}_gclk]
     $gated setSigType CLOCK
     [$copy findITerm GCLK] connect $gated
-    $iterm connect $gated
+    # The gate's own drive is weak, so a buffer beside the pin drives the
+    # SRAM's clock input and its wire.
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_driver] ${name}_drv]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block ${name}_drv_net]
+    $driven setSigType CLOCK
+    [$driver findITerm A] connect $gated
+    [$driver findITerm X] connect $driven
+    $iterm connect $driven
     dict set ::clock_detached $name/CLK [list [$ungated getName] $pin_name]
   }
 }
 
+# The test inputs of the clock muxes sit at their pads, far from the tree
+# below the trunk, so their branches may also tap the trunk itself: the search
+# starts from the pad's net.
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 foreach mux {u_clock_ctrl.u_adc_clk_mux.u_cell u_clock_ctrl.u_spi_clk_mux.u_cell} {
   set iterm [[$block findInst $mux] findITerm A1]
-  dict set ::clock_detached $mux/A1 [list [[$iterm getNet] getName] $mux/A1]
+  dict set ::clock_detached $mux/A1 [list [$pad_net getName] $mux/A1]
   $iterm disconnect
 }
 puts "Clock: [dict size $::clock_detached] pins held back from the tree"

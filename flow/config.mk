@@ -67,7 +67,7 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # MACROS AND POWER
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/clock_cells.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/macro_place_post.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 
@@ -89,12 +89,20 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.12
+# Placement and global-route parasitics read low against extraction, where the
+# SRAM read data and write data wires were over their pins' limits, so repair
+# aims below the limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/trunk_guides.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 
 # FINISHING
 # Decap cells break the kit's Metal1 rules, so only plain fillers are used.
@@ -107,8 +115,9 @@ FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FL
 $(FLOW_RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/flow/synth_keep.tcl
 $(FLOW_RESULTS_DIR)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(addprefix $(PROJECT_DIR)/flow/,config.mk setup.tcl scan.tcl tracks.tcl fastroute.tcl)
-$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl macros.tcl clock_cells.tcl)
+$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl macros.tcl macro_place_post.tcl clock_cells.tcl tie_cells.tcl)
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pdn.tcl pad_straps.tcl)
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl scan_stitch.tcl)
-$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl)
-$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(PROJECT_DIR)/flow/route.tcl
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl layer_rc.tcl)
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(addprefix $(PROJECT_DIR)/flow/,route.tcl trunk_guides.tcl layer_rc.tcl)
+$(FLOW_RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/detail_route.tcl

@@ -30,15 +30,56 @@ route:
 # The seal ring and the fill are added to the GDS alone, then the picture of
 # the routed chip is drawn from it.
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-FINAL_GDS = $(FLOW_RESULTS)/omegna_acq.gds
+FINAL_GDS = $(ECO_RESULTS)/omegna_acq.gds
+
+# ECO
+# The routed design of the variant is repaired once more on its extracted
+# parasitics: slew, capacitance and hold in func, then hold in scan_capture and
+# in scan_shift, each in a session of its own (flow/eco_repair.tcl) after an
+# extraction session of its own (flow/eco_extract.tcl). The nets
+# that changed are routed again around the others (flow/eco_route.tcl). The
+# result is the 5_route.odb of the variant NAME_eco, which the flow then
+# finishes. Each script ends on a line that says it is done, and a log
+# without it fails the target, since the flow's run target keeps no exit code.
+ECO_VARIANT = $(or $(FLOW_VARIANT),base)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/omegna_acq/$(ECO_VARIANT)
+ECO_MODES = func scan_capture scan_shift
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run ECO_NETS=$(ECO_RESULTS)/eco_nets.txt
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_repair.tcl eco_route.tcl setup.tcl route.tcl layer_rc.tcl)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cd $(FLOW_RESULTS) && cp -p 1_* 2_* 3_* 4_* 5_1_* 5_2_* 5_3_* 5_route.sdc mem.json clock_period.txt $(ECO_RESULTS)/
+	: > $(ECO_RESULTS)/eco_nets.txt
+	input=$(FLOW_RESULTS)/5_route.odb; \
+	for mode in $(ECO_MODES); do \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$mode \
+	    ECO_IN=$$input ECO_SPEF=$(ECO_RESULTS)/5_4_eco_$$mode.spef; \
+	  grep -q "^ECO EXTRACT DONE" $(ECO_LOGS)/5_4_eco_extract_$$mode.log || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode \
+	    ECO_IN=$$input ECO_SPEF=$(ECO_RESULTS)/5_4_eco_$$mode.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
+	  grep -q "^ECO REPAIR DONE $$mode" $(ECO_LOGS)/5_4_eco_$$mode.log || exit 1; \
+	  input=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
+	done; \
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_IN=$$input \
+	  ECO_OUT=$(ECO_RESULTS)/5_5_eco_route.odb
+	grep -q "^ECO ROUTE DONE" $(ECO_LOGS)/5_5_eco_route.log
+	cp -p $(ECO_RESULTS)/5_5_eco_route.odb $@
 
 gds:
-	$(ORFS) finish
+	$(ORFS) route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FINAL_GDS) $(FLOW_REPORTS)/omegna_acq_routed.png
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/gds_finish.py
-	cd $(FLOW_ROOT) && $(KLAYOUT_KIT) GDS_IN=$< DEF_IN=$(FLOW_RESULTS)/6_final.def GDS_OUT=$@ \
-	  klayout -n sg13g2 -zz -r flow/gds_finish.py 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/omegna_acq/$(or $(FLOW_VARIANT),base)/6_seal_fill.log
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/gds_finish.py
+	cd $(FLOW_ROOT) && $(KLAYOUT_KIT) GDS_IN=$< DEF_IN=$(ECO_RESULTS)/6_final.def GDS_OUT=$@ \
+	  klayout -n sg13g2 -zz -r flow/gds_finish.py 2>&1 | tee $(ECO_LOGS)/6_seal_fill.log
 	test -s $@
 
 $(FLOW_REPORTS)/omegna_acq_routed.png: $(FINAL_GDS) $(FLOW_ROOT)/flow/layout_picture.py
@@ -82,12 +123,12 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/own
 
 signoff-run:
-	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -D variant=$(ECO_VARIANT) -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
 
 own-checks:
 	mkdir -p $(OWN_OUT)
-	cd $(FLOW_ROOT) && export ODB=$(FLOW_RESULTS)/6_final.odb && failed=0; \
+	cd $(FLOW_ROOT) && export ODB=$(ECO_RESULTS)/6_final.odb && failed=0; \
 	for script in utilization hold_buffers layers_pins; do \
 	  $(OPENROAD) scripts/$$script.tcl > $(OWN_OUT)/$$script.log 2>&1 || failed=1; \
 	  tail -n 3 $(OWN_OUT)/$$script.log; \
@@ -104,7 +145,7 @@ own-checks:
 	tail -n 3 $(OWN_OUT)/sram_clock_table.log; \
 	scripts/xprop_sim.sh --out $(OWN_OUT)/xprop > $(OWN_OUT)/xprop.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/xprop.log; \
-	scripts/scan_shift_sim.sh --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \
+	scripts/scan_shift_sim.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \
 	  --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/scan_shift.log; \
 	exit $$failed

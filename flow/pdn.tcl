@@ -30,7 +30,7 @@ set strap_width 3.0
 set strap_spacing 3.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set trunk_x [expr {[microns [$core xMin]] + $trunk_channel_fraction * [microns [$core dx]]}]
+set trunk_x [trunk_spine_x]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set first_pair_x [expr {fmod($trunk_x - [microns [$core xMin]] + $strap_pitch / 2.0 - $pair_width / 2.0, $strap_pitch)}]
 set trunk_gap [expr {$strap_pitch - $pair_width}]

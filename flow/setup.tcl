@@ -26,11 +26,15 @@ set macro_gap 40.0                      ;# between macros that sit side by side
 set psum_channel 100.0                  ;# between the two psum macros, for their port logic
 
 # CLOCK TRUNK
-# The core_clk spine runs down the core on TopMetal1, so the power straps on
-# that layer leave a channel of this width, centred at this fraction of the
-# core width.
+# core_clk enters at the north-west pad. TopMetal1 runs upright, so the trunk
+# is a TopMetal1 spine down the west side of the core from a repeater beside
+# the pad to a repeater level with the core centre, then a Metal5 leg east to
+# the repeater at the centre that feeds the tree. The power straps on
+# TopMetal1 leave a channel of this width centred on the spine.
 set trunk_channel_width 40.0
-set trunk_channel_fraction 0.5
+set trunk_spine_inset 30.0              ;# spine to the core's west edge
+set trunk_master sg13g2_buf_16
+set trunk_root_offset 20.0              ;# centre repeater, west of the engine gate
 
 # EARLY CLOCK BRANCHES
 # SRAM clock pins are scheduled ahead of the mean flop arrival of their clock
@@ -39,6 +43,7 @@ set trunk_channel_fraction 0.5
 # clock-to-output of about 0.3 ns (0.12 ns fast) at the launching flops.
 set sram_clock_offset 0.8
 set branch_buffer sg13g2_buf_16
+set sram_clock_driver sg13g2_buf_8      ;# after each SRAM copy of the engine clock gate
 
 # ROUTING LAYERS
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -47,6 +52,10 @@ set power_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 
 # SCAN
 set scan_chain_count 4
+
+proc trunk_spine_x {} {
+  return [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + $::trunk_spine_inset}]
+}
 
 proc macro_insts {master_name} {
   set found {}
@@ -66,12 +75,23 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc slow_libraries {sram_masters} {
+# The standard cells, the pads and the SRAMs at one corner, slow or fast.
+proc corner_libraries {corner sram_masters} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-  set libraries [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $platform/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  switch $corner {
+    slow {set names {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}}
+    fast {set names {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}}
+    default {error "Unknown corner $corner"}
+  }
+  lassign $names stdcell io sram_corner
+  set libraries [list $platform/$stdcell.lib $platform/$io.lib]
   foreach master $sram_masters {
-    lappend libraries $sram/${master}_slow_1p08V_125C.lib
+    lappend libraries $sram/${master}_$sram_corner.lib
   }
   return $libraries
+}
+
+proc slow_libraries {sram_masters} {
+  return [corner_libraries slow $sram_masters]
 }

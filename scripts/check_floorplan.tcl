@@ -150,6 +150,61 @@ set first_north [lindex [lsort -integer -index 0 [dict get $pads_by_side north]]
 result [expr {$first_west eq "adc_clk" && $first_north eq "core_clk"}] "clock pads" \
   "adc_clk at the north end of the west side, core_clk at the west end of the north side"
 
+# CLOCK TRUNK
+# Three repeaters of the trunk master, fixed: the first at the top of the
+# spine, the second on the spine level with the core centre, the third at the
+# core centre. No TopMetal1 power strap may lie in the channel along the spine
+# between the first two.
+set repeaters [lmap name {clktrunk_pad clktrunk_spine clktrunk_centre} {$block findInst $name}]
+if {"NULL" in $repeaters} {
+  result 0 "clock trunk" "trunk repeaters missing ([join [lmap name {clktrunk_pad clktrunk_spine clktrunk_centre} {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}] {, }])"
+} else {
+  lassign $repeaters top foot root
+  set spine_x [dbu [trunk_spine_x]]
+  set tolerance [dbu 5.0]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set problems {}
+  foreach inst $repeaters {
+    if {[[$inst getMaster] getName] ne $trunk_master || [$inst getPlacementStatus] ne "FIRM"} {
+      lappend problems "[$inst getName] is [[$inst getMaster] getName], [$inst getPlacementStatus]"
+    }
+  }
+  foreach inst [list $top $foot] {
+    if {abs([[$inst getBBox] xMin] - $spine_x) > $tolerance} {
+      lappend problems [format "%s at x = %.1f um, off the spine at %.1f um" [$inst getName] [microns [[$inst getBBox] xMin]] [microns $spine_x]]
+    }
+  }
+  foreach inst [list $foot $root] {
+    if {abs([[$inst getBBox] yMin] - $centre_y) > [dbu 10.0]} {
+      lappend problems [format "%s at y = %.1f um, not level with the core centre" [$inst getName] [microns [[$inst getBBox] yMin]]]
+    }
+  }
+  if {abs([[$root getBBox] xMin] - $centre_x) > [dbu 50.0]} {
+    lappend problems [format "%s at x = %.1f um, not at the core centre" [$root getName] [microns [[$root getBBox] xMin]]]
+  }
+  set channel_low [expr {$spine_x - [dbu [expr {$trunk_channel_width / 2.0}]]}]
+  set channel_high [expr {$spine_x + [dbu [expr {$trunk_channel_width / 2.0}]]}]
+  set crossing 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"
+            && [$wire xMax] > $channel_low && [$wire xMin] < $channel_high
+            && [$wire yMax] > [[$foot getBBox] yMin] && [$wire yMin] < [[$top getBBox] yMax]} {
+          incr crossing
+        }
+      }
+    }
+  }
+  if {$crossing} {
+    lappend problems "$crossing TopMetal1 straps in the spine channel"
+  }
+  result [expr {[llength $problems] == 0}] "clock trunk" \
+    [expr {[llength $problems] ? [join $problems {; }] : [format "spine at x = %.1f um from y = %.1f to %.1f um, root at (%.1f, %.1f) um" \
+      [microns $spine_x] [microns [[$top getBBox] yMin]] [microns [[$foot getBBox] yMin]] [microns [[$root getBBox] xMin]] [microns [[$root getBBox] yMin]]]}]
+}
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {

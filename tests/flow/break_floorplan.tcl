@@ -11,6 +11,14 @@ switch $::env(FAULT) {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
+  moved_spine {
+    # The spine's lower repeater moved 300 um east, off the spine.
+    set inst [$block findInst clktrunk_spine]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 300 * [$block getDbUnitsPerMicron]}] $y
+    $inst setPlacementStatus FIRM
+  }
   swapped_pads {
     # Two SPI pads on the east side exchanged.
     set sclk [$block findInst u_pad_spi_sclk]

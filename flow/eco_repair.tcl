@@ -1,0 +1,116 @@
+# ECO REPAIR
+# One mode's repair on the routed design, timed with parasitics extracted from
+# its wires at the slow and the fast corner. The functional mode also repairs
+# slew and capacitance, which placement and global-route estimates left over
+# the SRAM pins' limits; each scan mode repairs hold only. New cells are
+# legalized among the placed ones, and every net that gained or lost a pin, or
+# whose cells moved, loses its wires and is listed for the ECO route
+# (flow/eco_route.tcl). Environment: ECO_IN and ECO_OUT (databases), ECO_MODE
+# (func, scan_capture or scan_shift), ECO_SPEF (its parasitics) and ECO_NETS
+# (the list of nets to route, appended to).
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach name {ECO_IN ECO_OUT ECO_MODE ECO_NETS ECO_SPEF} {
+  if {![info exists ::env($name)]} {
+    error "ECO: $name is not set."
+  }
+}
+set mode $::env(ECO_MODE)
+set hold_margin 0.05                    ;# extraction at min RC reads about 12% less capacitance than nominal
+set sram_masters [list $snapshot_master $psum_master $grid_master]
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library [corner_libraries $corner $sram_masters] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source [file join [file dirname [info script]] layer_rc.tcl]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# From flow/eco_extract.tcl on the same database. Nets that an earlier mode's
+# repair left without wires are extracted as their pins alone.
+read_spef $::env(ECO_SPEF)
+
+puts "ECO $mode: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# What each net connects and where each cell stands, to find what changed.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+proc cell_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+set pins_before [net_pins]
+set locations_before [cell_locations]
+
+# REPAIR
+remove_fillers
+if {$mode eq "func"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
+detailed_placement
+check_placement
+
+# CHANGED NETS
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+dict for {name location} [cell_locations] {
+  if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne $location} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+set list [open $::env(ECO_NETS) a]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $list $name
+}
+close $list
+puts "ECO $mode: [llength $touched] nets to route again"
+
+# The changed nets have no wires yet, so this report estimates every net from
+# placement and is only a guide; the ECO route's design is timed by sign-off.
+estimate_parasitics -placement
+puts "ECO $mode: after repair, every net estimated from placement"
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ECO_OUT)
+puts "ECO REPAIR DONE $mode"
