@@ -67,8 +67,22 @@ set pins_before [net_pins]
 set locations_before [cell_locations]
 
 # REPAIR
+# The psum channel's partial placement blockage (flow/macros.tcl) thins the
+# channel for global placement, but the detailed placer takes it as a full
+# blockage: the channel of pass7 held no cell and no filler at all, and the
+# buffers that repair put at the psum pins were legalized up to 300 um away,
+# leaving psum0 A_DOUT[16] at 143 fF against 64 fF. The ECO removes it so that
+# its new cells can stand in the channel.
 remove_fillers
 if {$mode eq "func"} {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+      set box [$blockage getBBox]
+      puts [format "ECO func: partial blockage removed at (%.1f, %.1f) to (%.1f, %.1f)" \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose

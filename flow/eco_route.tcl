@@ -1,10 +1,8 @@
 # ECO ROUTE
 # Routes the nets that the ECO repairs changed (listed in ECO_NETS), and any
-# signal net with wires above Metal5, and keeps every other wire. Global routing starts in incremental mode, each listed net
-# is disconnected and connected again at one pin so that the global router
-# takes it as changed, and the detailed router then routes the nets that have
-# no wires. Antennas are checked and repaired as in the flow's own routing,
-# and the filler cells go back in. Environment: ECO_IN, ECO_OUT, ECO_NETS.
+# signal net with wires above Metal5, and keeps every other wire. Antennas
+# are checked and repaired as in the flow's own routing, and the filler cells
+# go back in. Environment: ECO_IN, ECO_OUT, ECO_NETS.
 source [file join [file dirname [info script]] setup.tcl]
 
 foreach name {ECO_IN ECO_OUT ECO_NETS} {
@@ -50,26 +48,16 @@ foreach net [$block getNets] {
 }
 puts "ECO: $lifted signal nets above Metal5 routed again"
 set names [lsort -unique $names]
-global_route -start_incremental
-set changed 0
-foreach name $names {
+# Global routing is redone for the whole design, which takes seconds; the
+# detailed router keeps the wires of every net that has them and routes the
+# rest along the new guides.
+global_route -congestion_iterations 30 -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt
+set unwired [llength [lmap name $names {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    error "ECO: net $name still has wires; the repair stage should have removed them."
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr changed
-}
-global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt
-puts "ECO: $changed nets routed again"
+  expr {$net ne "NULL" && [$net getWire] eq "NULL" ? 1 : [continue]}
+}]]
+puts "ECO: $unwired nets to route again"
+
 # The trunk keeps its wires. Its guides go, since the detailed router stops
 # at Metal5 here and refuses a guide above its range; no other net may have
 # one.

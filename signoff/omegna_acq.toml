@@ -1,9 +1,10 @@
 include = "signoff/omegna_acq.limits.toml"
 design = "design.json"
 
-# A layout variant of the flow is judged with -D variant=NAME.
+# A layout variant of the flow is judged with -D variant=NAME. The finished
+# layout of the flow's variant NAME is the ECO stage's, NAME_eco.
 [vars]
-variant = "base"
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/omegna_acq/$variant/1_2_yosys.v"
