@@ -56,15 +56,101 @@ proc net_pins {} {
   }
   return $pins
 }
+# A resized cell keeps its place but not its pin shapes, so its master counts
+# as a change too.
 proc cell_locations {} {
   set locations [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   return $locations
 }
 set pins_before [net_pins]
 set locations_before [cell_locations]
+
+# PIN BUFFERS
+# Repair sizes its buffers on straight estimates of the wires, but a wire from
+# an SRAM pin to logic on the far side of the SRAM runs around it. In pass7
+# repair left psum0 A_DOUT[18] at 125 fF against 64 fF, its wire going round
+# psum0 to a buffer 216 um away in a straight line, and the shared write data
+# wire of both psum SRAMs at 1.42 ns of slew against 0.60 ns. So, from the
+# extracted figures: each driver pin over its capacitance limit less the
+# margin gets a buffer beside it that takes over all its loads, and each SRAM
+# input pin over its slew limit less the margin gets a buffer beside it that
+# drives it alone. Pad pins face the board and are left out.
+proc violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> pin limit value slack]} {
+      lappend pins [list $pin $limit $value]
+    }
+  }
+  return $pins
+}
+
+proc add_pin_buffer {iterm master_name take_loads} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set name eco_pin_[[$iterm getInst] getId]_[[$iterm getMTerm] getId]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  if {$take_loads} {
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        $load disconnect
+        $load connect $new_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  } else {
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  }
+}
+
+proc pin_buffers {} {
+  set block [ord::get_db_block]
+  set margin [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
+  set drivers 0
+  set sinks 0
+  foreach entry [violators capacitance] {
+    lassign $entry pin limit value
+    lassign [split $pin /] inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && $value > $limit * $margin} {
+      add_pin_buffer $iterm sg13g2_buf_8 1
+      incr drivers
+    }
+  }
+  set margin [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
+  foreach entry [violators slew] {
+    lassign $entry pin limit value
+    lassign [split $pin /] inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && $value > $limit * $margin} {
+      add_pin_buffer $iterm sg13g2_buf_4 0
+      incr sinks
+    }
+  }
+  puts "ECO func: $drivers driver pins and $sinks SRAM input pins buffered beside the pin"
+}
 
 # REPAIR
 # The psum channel's partial placement blockage (flow/macros.tcl) thins the
@@ -83,6 +169,7 @@ if {$mode eq "func"} {
       odb::dbBlockage_destroy $blockage
     }
   }
+  pin_buffers
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose

@@ -79,3 +79,13 @@ Area is standard-cell area without fillers.
      - 0
      - 585,683
      - Run 05 layout with denser fill and scan-mode tester terms, sign-off hold -0.093 ns (scan, fast), density rules met
+   * - :doc:`07 <07_trunk_and_eco>`
+     - 87f628a + ECO pin buffers
+     - GDS, ECO, sign-off
+     - +1.404 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 587,673
+     - TopMetal1 trunk (R11), ECO stage; sign-off OPEN: timing, DRC, LVS met, slew and capacitance at psum pins open
