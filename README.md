@@ -20,8 +20,7 @@ pads. The placed view of run 01 is doc/omegna_acq_placed.png.
 The design is **not signed off**. The last complete `signoff run` is run 07
 (runs/07_trunk_and_eco.rst): flow variant `pass7_eco3`, the layout rebuilt
 from the floorplan with the clock trunk and finished by the ECO stage, on the
-flow of commit 87f628a plus the pin buffers of the ECO stage (commit with
-this README). Its misses are in signoff/pending: slew and capacitance at a few
+flow of commit 01b5ee7. Its misses are in signoff/pending: slew and capacitance at a few
 psum SRAM pins, and the tool row for the bond pads. Figures are from run 07
 unless a row says otherwise.
 
