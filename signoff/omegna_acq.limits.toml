@@ -113,3 +113,10 @@ density = true
 figure = "search_cost"
 value = "bench_search_cycles * bench_lanes / 2097152.0"
 max = 1.10
+
+# The outline frozen with the RTL: a 2,590 um square die at which the routed
+# design reaches the specification's 53% core utilization.
+[[goal]]
+figure = "die_area"
+value = "die_area_um2"
+max = 6708100

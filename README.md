@@ -83,8 +83,6 @@ Open (each in signoff/pending with its figure):
   psum channel, which the flow's partial blockage kept empty (run 07).
 - `routing:top_layer` is a tool row: the check counts the kit's TopMetal2
   bond pads of the 36 signal ports as wires above TopMetal1.
-- The locked cell figure (60,000) differs from the requirements' about
-  30,000; it stands as a project row in signoff/pending.
 - One mutant survives (psum_buffer read_last inverted on its flop output),
   for which the bench author's argument is that no reachable schedule shows
   it; a proof did not finish, so it stays listed here.
