@@ -1,22 +1,33 @@
 # ECO REPAIR
 # One mode's repair on the routed design, timed with parasitics extracted from
-# its wires at the slow and the fast corner. The functional mode also repairs
+# its wires at the RC of each sign-off corner (flow/eco_extract.tcl): max at
+# slow, min at fast. The functional mode also repairs
 # slew and capacitance, which placement and global-route estimates left over
 # the SRAM pins' limits; each scan mode repairs hold only. New cells are
 # legalized among the placed ones, and every net that gained or lost a pin, or
 # whose cells moved, loses its wires and is listed for the ECO route
 # (flow/eco_route.tcl). Environment: ECO_IN and ECO_OUT (databases), ECO_MODE
-# (func, scan_capture or scan_shift), ECO_SPEF (its parasitics) and ECO_NETS
-# (the list of nets to route, appended to).
+# (func, scan_capture or scan_shift), ECO_SPEF_SLOW and ECO_SPEF_FAST (its
+# parasitics) and ECO_NETS (the list of nets to route, appended to).
 source [file join [file dirname [info script]] setup.tcl]
 
-foreach name {ECO_IN ECO_OUT ECO_MODE ECO_NETS ECO_SPEF} {
+foreach name {ECO_IN ECO_OUT ECO_MODE ECO_NETS ECO_SPEF_SLOW ECO_SPEF_FAST} {
   if {![info exists ::env($name)]} {
     error "ECO: $name is not set."
   }
 }
 set mode $::env(ECO_MODE)
-set hold_margin 0.05                    ;# extraction at min RC reads about 12% less capacitance than nominal
+# MARGINS
+# The extraction equals sign-off's, so the margins cover only what still
+# differs: every net that the repair changes loses its wires and is routed
+# again after it, so its wire is judged here from placement, and a routed wire
+# is longer than that estimate wherever it bends round a macro or a blockage.
+# The 10% for slew and capacitance and the 0.03 ns for hold are allowances for
+# that, not measured figures; the run record compares the stage's last report
+# with sign-off.
+set hold_margin 0.03
+set slew_margin 10
+set cap_margin 10
 set sram_masters [list $snapshot_master $psum_master $grid_master]
 
 define_corners slow fast
@@ -34,9 +45,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# From flow/eco_extract.tcl on the same database. Nets that an earlier mode's
-# repair left without wires are extracted as their pins alone.
-read_spef $::env(ECO_SPEF)
+# From flow/eco_extract.tcl on the same database, one file a corner. Nets that
+# an earlier mode's repair left without wires are extracted as their pins
+# alone.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 puts "ECO $mode: before repair"
 report_worst_slack -max
@@ -119,7 +132,7 @@ proc add_pin_buffer {iterm master_name take_loads} {
 
 proc pin_buffers {} {
   set block [ord::get_db_block]
-  set margin [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
+  set margin [expr {1.0 - $::cap_margin / 100.0}]
   set drivers 0
   set sinks 0
   foreach entry [violators capacitance] {
@@ -135,7 +148,7 @@ proc pin_buffers {} {
       incr drivers
     }
   }
-  set margin [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
+  set margin [expr {1.0 - $::slew_margin / 100.0}]
   foreach entry [violators slew] {
     lassign $entry pin limit value
     lassign [split $pin /] inst_name mterm_name
@@ -153,24 +166,10 @@ proc pin_buffers {} {
 }
 
 # REPAIR
-# The psum channel's partial placement blockage (flow/macros.tcl) thins the
-# channel for global placement, but the detailed placer takes it as a full
-# blockage: the channel of pass7 held no cell and no filler at all, and the
-# buffers that repair put at the psum pins were legalized up to 300 um away,
-# leaving psum0 A_DOUT[16] at 143 fF against 64 fF. The ECO removes it so that
-# its new cells can stand in the channel.
 remove_fillers
 if {$mode eq "func"} {
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
-      set box [$blockage getBBox]
-      puts [format "ECO func: partial blockage removed at (%.1f, %.1f) to (%.1f, %.1f)" \
-        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-      odb::dbBlockage_destroy $blockage
-    }
-  }
   pin_buffers
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
 detailed_placement

@@ -18,8 +18,10 @@ floorplan:
 
 place:
 	$(ORFS) place
-	cd $(FLOW_ROOT) && PLACE_STAGE=global $(OPENROAD) flow/report_place.tcl
-	cd $(FLOW_ROOT) && PLACE_STAGE=detailed $(OPENROAD) flow/report_place.tcl
+	for stage in global detailed; do \
+	  cd $(FLOW_ROOT) && PLACE_STAGE=$$stage PLACE_RESULTS=$(FLOW_RESULTS) PLACE_REPORTS=$(FLOW_VARIANT_REPORTS) \
+	    $(OPENROAD) flow/report_place.tcl || exit 1; \
+	done
 
 cts:
 	$(ORFS) cts
@@ -36,7 +38,8 @@ FINAL_GDS = $(ECO_RESULTS)/omegna_acq.gds
 # The routed design of the variant is repaired once more on its extracted
 # parasitics: slew, capacitance and hold in func, then hold in scan_capture and
 # in scan_shift, each in a session of its own (flow/eco_repair.tcl) after an
-# extraction session of its own (flow/eco_extract.tcl). The nets
+# extraction session of its own at both sign-off corners' RC
+# (flow/eco_extract.tcl). The nets
 # that changed are routed again around the others (flow/eco_route.tcl). The
 # result is the 5_route.odb of the variant NAME_eco, which the flow then
 # finishes. Each script ends on a line that says it is done, and a log
@@ -57,11 +60,12 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)
 	: > $(ECO_RESULTS)/eco_nets.txt
 	input=$(FLOW_RESULTS)/5_route.odb; \
 	for mode in $(ECO_MODES); do \
+	  spefs="ECO_SPEF_SLOW=$(ECO_RESULTS)/5_4_eco_$${mode}_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/5_4_eco_$${mode}_fast.spef"; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$mode \
-	    ECO_IN=$$input ECO_SPEF=$(ECO_RESULTS)/5_4_eco_$$mode.spef; \
+	    ECO_IN=$$input $$spefs; \
 	  grep -q "^ECO EXTRACT DONE" $(ECO_LOGS)/5_4_eco_extract_$$mode.log || exit 1; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode \
-	    ECO_IN=$$input ECO_SPEF=$(ECO_RESULTS)/5_4_eco_$$mode.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
+	    ECO_IN=$$input $$spefs ECO_OUT=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
 	  grep -q "^ECO REPAIR DONE $$mode" $(ECO_LOGS)/5_4_eco_$$mode.log || exit 1; \
 	  input=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
 	done; \

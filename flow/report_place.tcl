@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
-set results build/flow/results/ihp-sg13g2/omegna_acq/base
-set reports build/flow/reports
+set results $::env(PLACE_RESULTS)
+set reports $::env(PLACE_REPORTS)
 set stage $::env(PLACE_STAGE)
 set odb_file [dict get {global 3_3_place_gp.odb detailed 3_place.odb} $stage]
 file mkdir $reports
