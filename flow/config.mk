@@ -60,10 +60,11 @@ export DONT_BUFFER_PORTS = 1
 # Flops become scan flops right after the floorplan, ahead of the power grid.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 
-# Chains are stitched by location on the global placement, so that
+# The psum channel region is released (flow/channel_release.tcl) and the
+# chains are stitched by location on the global placement, so that
 # repair_design buffers the scan enable and detailed placement legalizes the
 # lockup latches.
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
 
 # MACROS AND POWER
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
@@ -117,7 +118,7 @@ $(FLOW_RESULTS_DIR)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(addprefix $(PROJECT_DIR)/flow/,config.mk setup.tcl scan.tcl tracks.tcl fastroute.tcl)
 $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl macros.tcl macro_place_post.tcl clock_cells.tcl tie_cells.tcl)
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pdn.tcl pad_straps.tcl)
-$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl scan_stitch.tcl)
+$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl channel_release.tcl scan_stitch.tcl)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl layer_rc.tcl)
 $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(addprefix $(PROJECT_DIR)/flow/,route.tcl trunk_guides.tcl layer_rc.tcl)
 $(FLOW_RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/detail_route.tcl

@@ -68,12 +68,88 @@ place_sram $psum1 $psum_x [expr {$channel_bottom - $psum_height}] MX
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # CHANNEL BLOCKAGES
-# The gaps between side-by-side macros carry no logic. The psum channel holds
-# the psum port logic, so it is only thinned out to keep its mouth routable.
+# The gaps between side-by-side macros carry no logic.
 set snap_gap [odb::dbBlockage_create $block [dbu [expr {$snap0_x + $snap_width}]] [dbu $snap_y] \
   [dbu $snap1_x] [dbu $core_top]]
 $snap_gap setSoft
 set grid_gap [odb::dbBlockage_create $block [dbu [expr {$grid0_x + $grid_width}]] [dbu $core_bottom] \
   [dbu $grid1_x] [dbu [expr {$core_bottom + $grid_height}]]]
 $grid_gap setSoft
-create_blockage -region [list $psum_x $channel_bottom $core_right $channel_top] -max_density 50
+
+# PSUM PORT LOGIC
+# The psum channel holds the logic at the psum SRAM pins: the drivers of their
+# address, enable, write data and bit-mask pins, the read multiplexers on their
+# read data and the capture flops behind those. It is found by query on the
+# netlist, not by name, since flat synthesis names only the flops. The tie
+# cells of the SRAM pins, which flow/tie_cells.tcl puts beside their pins,
+# join too, since the global placer keeps every other cell out of the region.
+# The cells join a group whose region is the channel, so that global
+# placement puts them between the two pin edges; the region is released before
+# the resize step (flow/channel_release.tcl), so that repair, detailed
+# placement and the tree may add their own cells in the channel. A partial
+# placement blockage, tried in the runs up to the seventh, was taken as a
+# full blockage by the detailed placer and left the channel empty. The region
+# spans the whole channel, halos too: the global placer counts the halos as
+# fixed area, and a region of the channel's rows alone has less free area
+# than that (GPL-0302 and a diverged placement, GPL-0305).
+proc psum_port_cells {srams} {
+  set cells [dict create]
+  foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [string match *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {$inst eq $sram || [$master isBlock]} {
+          continue
+        }
+        if {[string match sg13g2_tie* [$master getName]]} {
+          dict set cells [$inst getName] tie
+        } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          dict set cells [$inst getName] driver
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          dict set cells [$inst getName] read
+        }
+      }
+    }
+  }
+  # The capture flops behind the read multiplexers.
+  set block [ord::get_db_block]
+  dict for {name role} $cells {
+    if {$role ne "read"} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [[$inst getMaster] isSequential] && ![dict exists $cells [$inst getName]]} {
+          dict set cells [$inst getName] capture
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set port_cells [psum_port_cells [list $psum0 $psum1]]
+set channel_region [odb::dbRegion_create $block psum_channel]
+$channel_region setRegionType INCLUSIVE
+odb::dbBox_create $channel_region [dbu $psum_x] [dbu $channel_bottom] [dbu $core_right] [dbu $channel_top]
+set channel_group [odb::dbGroup_create $channel_region psum_port]
+set roles [dict create driver 0 read 0 capture 0 tie 0]
+dict for {name role} $port_cells {
+  $channel_group addInst [$block findInst $name]
+  dict incr roles $role
+}
+puts [format "psum port group: %d drivers, %d read cells, %d capture flops, %d tie cells in the channel (%.1f, %.1f) to (%.1f, %.1f)" \
+  [dict get $roles driver] [dict get $roles read] [dict get $roles capture] [dict get $roles tie] \
+  $psum_x $channel_bottom $core_right $channel_top]
+if {[dict get $roles driver] == 0 || [dict get $roles read] == 0 || [dict get $roles capture] == 0} {
+  error "The psum port group misses a part of the port logic."
+}

@@ -273,7 +273,38 @@ foreach blockage [$block getBlockages] {
     incr partial
   }
 }
-result [expr {$soft >= 2 && $partial >= 1}] "channel blockages" "$soft soft blockages between side-by-side macros, $partial partial over the psum channel"
+result [expr {$soft >= 2 && $partial == 0}] "channel blockages" "$soft soft blockages between side-by-side macros, $partial partial"
+
+# PSUM PORT LOGIC
+# Every standard cell that drives a psum SRAM input or takes its read data,
+# tie cells too, must stand in the channel between the two pin edges.
+set outside {}
+set port_cells 0
+foreach sram [list $upper $lower] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [string match *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $sram || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {!([$iterm isInputSignal] && [$other isOutputSignal]) && !([$iterm isOutputSignal] && [$other isInputSignal])} {
+        continue
+      }
+      incr port_cells
+      set box [$inst getBBox]
+      if {[$box yMin] < [$lower_box yMax] || [$box yMax] > [$upper_box yMin] || [$box xMin] < [$upper_box xMin] - $halo} {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+}
+result [expr {$port_cells > 0 && [llength $outside] == 0}] "psum port logic" \
+  [format "%d of %d pin connections from cells outside the psum channel%s" [llength $outside] $port_cells \
+    [expr {[llength $outside] ? ", first [lindex $outside 0]" : ""}]]
 
 # ROUTING LAYERS
 set signal_range ""

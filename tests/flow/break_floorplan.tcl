@@ -19,6 +19,18 @@ switch $::env(FAULT) {
     $inst setLocation [expr {$x + 300 * [$block getDbUnitsPerMicron]}] $y
     $inst setPlacementStatus FIRM
   }
+  moved_psum_driver {
+    # The driver of psum0's first write data pin moved 600 um west, out of
+    # the psum channel.
+    set net [[[$block findInst u_psum_buffer.u_psum0.u_ram] findITerm {A_DIN[0]}] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - 600 * [$block getDbUnitsPerMicron]}] $y
+  }
   swapped_pads {
     # Two SPI pads on the east side exchanged.
     set sclk [$block findInst u_pad_spi_sclk]

@@ -23,7 +23,7 @@ else
   failed=$((failed + 1))
 fi
 
-for case in "flipped_macro:FAIL: macro u_grid_accum.u_grid0.u_ram" "swapped_pads:FAIL: pads east" "moved_spine:FAIL: clock trunk"; do
+for case in "flipped_macro:FAIL: macro u_grid_accum.u_grid0.u_ram" "swapped_pads:FAIL: pads east" "moved_spine:FAIL: clock trunk" "moved_psum_driver:FAIL: psum port logic"; do
   fault=${case%%:*}
   expected=${case#*:}
   broken=$work/$fault.odb
