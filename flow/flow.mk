@@ -126,8 +126,10 @@ SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff-phys/full
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/own
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run:
-	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -D variant=$(ECO_VARIANT) -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -D variant=$(ECO_VARIANT) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
 
 own-checks:
