@@ -62,10 +62,9 @@ dict for {layer ohms} $cuts {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-set scale 1.0
+# adjust_rc scales the capacitance as extracted, not as last adjusted.
 foreach {corner factor} $corner_capacitance {
-  adjust_rc -res_factor 1.0 -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
-  set scale $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $::env(ECO_SPEF_[string toupper $corner])
   puts "ECO extraction: $corner corner, capacitance $factor times nominal"
 }
