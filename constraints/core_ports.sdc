@@ -2,7 +2,9 @@
 # core_rst_n asserts asynchronously in every domain and is released through
 # the reset synchronizers. Its arrival is bounded to one core clock period so
 # that assertion reaches every flop within a cycle, and it has no hold
-# relation to any clock.
+# relation to any clock. In the test modes the synchronizers pass the pad
+# reset straight through, so both exceptions then reach every flop's reset
+# pin, which the tester holds steady around each edge.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 10.0
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -40,11 +40,13 @@ set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # CROSSINGS
-# Into core_clk: the buffer full toggles and the SPI transfer toggle pass
-# through two-flop synchronizers, and the timestamps, drop counts and SPI
-# command fields they qualify are held until the toggle is seen. One core
-# period keeps the held data ahead of the synchronized toggle, and hold has no
-# meaning between these unrelated clocks.
+# Into core_clk: the buffer full toggles, the lock acknowledge and the SPI
+# transfer toggle pass through two-flop synchronizers, and the timestamps,
+# drop counts, lock time and SPI command fields they qualify are held until
+# the toggle is seen. One core period keeps the held data ahead of the
+# synchronized toggle, and hold has no meaning between these unrelated
+# clocks. Scan stitches that cross between domains (scan input of a flop)
+# fall under these bounds too, and are idle while scan_en is held low.
 set_max_delay -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk] 10.0
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk] 10.0

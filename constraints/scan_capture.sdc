@@ -23,15 +23,22 @@ set test_input_max 5.0
 source constraints/core_ports.sdc
 source constraints/test_ports.sdc
 
+# TESTER STROBE AFTER CAPTURE
+# The tester stops core_clk low after the capture edge, and strobes spi_miso
+# and scan_out 35 ns after it, at the strobe point of the following shift
+# cycle, whose first edge comes 40 ns after the capture edge. Both outputs
+# therefore get two capture periods less their 2 ns output delay (18 ns after
+# the capture edge). The scan shift simulation asserts this strobe and the
+# value's stability up to it (tests/scan/scan_shift_tb.v, capture phase).
+
 # SPI OUTPUT
-# The MISO flops launch on the falling edge, so in capture mode the tester
-# strobes spi_miso one core_clk period after the capture edge.
+# The MISO flops launch on the falling edge, half a period after the capture
+# edge, so one capture period would leave them 5 ns for flop, pad and board.
 set_multicycle_path 2 -setup -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -to [get_ports spi_miso]
 
 # SCAN OUTPUTS
-# The tester strobes scan_out in shift cycles only, so the bit that a capture
-# edge puts on a chain end is read in the following shift period at the
-# earliest. One more capture period is allowed for it.
+# The bit that a capture edge puts on a chain end is read at the strobe of
+# the following shift cycle, never at the next capture period.
 set_multicycle_path 2 -setup -to [get_ports {scan_out[*]}]
 set_multicycle_path 1 -hold -to [get_ports {scan_out[*]}]

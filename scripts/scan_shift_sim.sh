@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: scripts/scan_shift_sim.sh [--netlist FILE] [--chains FILE] [--out DIR]" >&2
+  echo "usage: scripts/scan_shift_sim.sh [--netlist FILE] [--chains FILE] [--out DIR] [--plusarg +NAME=VALUE]..." >&2
   exit 2
 }
 
@@ -10,11 +10,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$root/build/flow/results/ihp-sg13g2/omegna_acq/base/6_final.v
 chains=$root/build/flow/reports/scan_chains.txt
 out_dir=$root/build/scansim/run
+plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
     --out) out_dir=$2; shift 2 ;;
+    --plusarg) plusargs+=("$2"); shift 2 ;;
     *) usage ;;
   esac
 done
@@ -59,7 +61,7 @@ fi
 
 # RUN
 mapfile -t latency_args < "$out_dir/latency.args"
-vvp -n "$out_dir/scan.vvp" "${latency_args[@]}" > "$out_dir/sim.log" 2>&1 || true
+vvp -n "$out_dir/scan.vvp" "${latency_args[@]}" "${plusargs[@]}" > "$out_dir/sim.log" 2>&1 || true
 grep '^SCAN TB' "$out_dir/sim.log" || true
 
 # VERDICT

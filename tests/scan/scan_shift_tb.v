@@ -6,6 +6,12 @@ module scan_shift_tb;
   localparam MAX_CYCLES = 8192;
   localparam MARGIN = 256;         // bits compared beyond the longest chain
   localparam PERIOD = 40.0;        // 25 MHz shift clock
+  localparam SHIFT_OUTPUT_MAX = 8.0;
+  localparam CAPTURE_PERIOD = 10.0;
+  localparam CAPTURE_OUTPUT_MAX = 2.0;
+  localparam CAPTURE_MULTICYCLE = 2;
+  localparam CAPTURES = 3;
+  localparam UNLOAD_CYCLES = 4;    // shift cycles after each capture
 
   // PORTS
   // spi_cs_n high clears the SPI bit counter and input shift register
@@ -48,7 +54,8 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
-  always #(PERIOD / 2) core_clk = ~core_clk;
+  // The shift and capture loops below drive core_clk themselves, since the
+  // capture pulse is at the functional period and the clock then stops.
 
   // EXPECTED LATENCY
   // One plusarg per chain, in shift cycles. A negative value marks a chain
@@ -106,25 +113,14 @@ module scan_shift_tb;
     end
   end
 
-  // SHIFT
-  // scan_in changes 5 ns after the rising edge and scan_out is sampled 5 ns
-  // before the next one, as a tester would strobe it.
-  initial begin
-    #1;
-    for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-      @(posedge core_clk);
-      #5;
-      for (chain = 0; chain < CHAINS; chain = chain + 1)
-        scan_in[chain] = stimulus[chain][cycle];
-      #(PERIOD - 10);
-      for (chain = 0; chain < CHAINS; chain = chain + 1)
-        observed[chain][cycle] = scan_out[chain];
-    end
-    check;
-    $finish;
-  end
-
-  // CHECK
+  // OUTPUT EVENTS
+  // Zero-delay cells change an output only at a clock edge. A change at any
+  // other time, or after the launching edge and before the strobe, means the
+  // tester would read a value other than the one the edge launched.
+  realtime last_edge = 0.0;
+  realtime last_rise = 0.0;
+  realtime output_change [0:CHAINS];
+  integer strobe_errors = 0;
   integer errors;
   integer mismatches;
   integer unknowns;
@@ -132,7 +128,156 @@ module scan_shift_tb;
   integer delay;
   integer found;
   integer bit_index;
+  integer strobes = 0;
+  integer output_index;
 
+  always @(core_clk) begin
+    last_edge = $realtime;
+    if (core_clk)
+      last_rise = $realtime;
+  end
+
+  always @(scan_out[0]) output_change[0] = $realtime;
+  always @(scan_out[1]) output_change[1] = $realtime;
+  always @(scan_out[2]) output_change[2] = $realtime;
+  always @(scan_out[3]) output_change[3] = $realtime;
+  always @(spi_miso) output_change[CHAINS] = $realtime;
+
+  function [8*12-1:0] output_name(input integer index);
+    begin
+      case (index)
+        0: output_name = "scan_out[0]";
+        1: output_name = "scan_out[1]";
+        2: output_name = "scan_out[2]";
+        3: output_name = "scan_out[3]";
+        default: output_name = "spi_miso";
+      endcase
+    end
+  endfunction
+
+  // The strobe must fall inside the window that the constraints of the mode
+  // time: no earlier than the required time after the last rising edge, and
+  // with every output unchanged since the last clock edge.
+  task check_strobe(input realtime required, input [8*8-1:0] phase);
+    begin
+      strobes = strobes + 1;
+      if ($realtime - last_rise < required) begin
+        strobe_errors = strobe_errors + 1;
+        if (strobe_errors <= 10)
+          $display("SCAN TB FAIL strobe in %0s at %0.3f ns is %0.3f ns after the launching edge, before the %0.3f ns that the constraints allow",
+                   phase, $realtime, $realtime - last_rise, required);
+      end
+      for (output_index = 0; output_index <= CHAINS; output_index = output_index + 1)
+        if (output_change[output_index] > last_edge) begin
+          strobe_errors = strobe_errors + 1;
+          if (strobe_errors <= 10)
+            $display("SCAN TB FAIL strobe in %0s at %0.3f ns: %0s changed at %0.3f ns, after the last clock edge at %0.3f ns",
+                     phase, $realtime, output_name(output_index), output_change[output_index], last_edge);
+        end
+    end
+  endtask
+
+  // SHIFT
+  // scan_in changes 5 ns after the rising edge and scan_out is sampled 5 ns
+  // before the next one, as a tester would strobe it.
+  task shift_cycle(input integer index, input integer record);
+    begin
+      core_clk = 1'b1;
+      #5;
+      for (chain = 0; chain < CHAINS; chain = chain + 1)
+        scan_in[chain] = stimulus[chain][index % MAX_CYCLES];
+      #(PERIOD / 2 - 5);
+      core_clk = 1'b0;
+      #(PERIOD / 2 - 5);
+      check_strobe(PERIOD - SHIFT_OUTPUT_MAX, "shift");
+      if (record)
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+          observed[chain][index] = scan_out[chain];
+      #5;
+    end
+  endtask
+
+  // CAPTURE
+  // The tester pulses core_clk once at the capture period with scan_en low,
+  // holds the clock low, raises scan_en and strobes scan_out and spi_miso
+  // capture_strobe ns after the capture edge, at the strobe point of the
+  // following shift cycle, whose first edge comes one shift period after the
+  // capture edge. The multicycle paths of the scan capture constraints rely on
+  // this strobe: it must come no earlier than two capture periods less the
+  // output delay after the capture edge, and the outputs must still hold the
+  // value that the capture edge launched (spi_miso and falling-edge chain
+  // ends launch on the falling edge of the pulse).
+  integer capture_strobe;
+  integer capture;
+  integer unload;
+  integer capture_unknowns = 0;
+  reg [CHAINS:0] launched;
+  reg [CHAINS:0] strobed;
+
+  task capture_cycle;
+    begin
+      #10;
+      scan_en = 1'b0;
+      #(PERIOD - 10);
+      fork
+        begin
+          core_clk = 1'b1;
+          #(CAPTURE_PERIOD / 2);
+          core_clk = 1'b0;
+        end
+        begin
+          #(CAPTURE_PERIOD / 2 + 0.001);
+          launched = {spi_miso, scan_out};
+        end
+        begin
+          #(CAPTURE_PERIOD);
+          scan_en = 1'b1;
+        end
+        begin
+          #(capture_strobe);
+          check_strobe(CAPTURE_MULTICYCLE * CAPTURE_PERIOD - CAPTURE_OUTPUT_MAX, "capture");
+          strobed = {spi_miso, scan_out};
+        end
+        #(PERIOD);
+      join
+      if (strobed !== launched) begin
+        strobe_errors = strobe_errors + 1;
+        $display("SCAN TB FAIL capture %0d: strobed {spi_miso, scan_out} = %b, the capture edge launched %b",
+                 capture, strobed, launched);
+      end
+      for (output_index = 0; output_index <= CHAINS; output_index = output_index + 1)
+        if (strobed[output_index] !== 1'b0 && strobed[output_index] !== 1'b1)
+          capture_unknowns = capture_unknowns + 1;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("capture_strobe=%d", capture_strobe))
+      capture_strobe = 35;
+    if (capture_strobe >= PERIOD) begin
+      $display("SCAN TB ERROR capture strobe %0d ns is not before the first shift edge at %0.1f ns", capture_strobe, PERIOD);
+      $finish;
+    end
+    #1;
+    #(PERIOD / 2 - 1);
+    for (cycle = 0; cycle < cycles; cycle = cycle + 1)
+      shift_cycle(cycle, 1);
+    check;
+    for (capture = 0; capture < CAPTURES; capture = capture + 1) begin
+      capture_cycle;
+      for (unload = 0; unload < UNLOAD_CYCLES; unload = unload + 1)
+        shift_cycle(cycles + unload, 0);
+    end
+    if (strobe_errors == 0)
+      $display("SCAN TB PASS strobes: %0d shift and capture strobes in their windows, %0d captures strobed at %0d ns after the capture edge hold the launched value (%0d unknown bits)",
+               strobes, CAPTURES, capture_strobe, capture_unknowns);
+    else
+      errors = errors + 1;
+    $display("SCAN TB DONE %0d chains, %0d cycles, %0d failing", CHAINS, cycles, errors);
+    $finish;
+  end
+
+  // CHECK
   task check;
     begin
       errors = 0;
@@ -171,7 +316,6 @@ module scan_shift_tb;
             $display("SCAN TB FAIL chain %0d: no delay fits the output, so the chain is broken", chain);
         end
       end
-      $display("SCAN TB DONE %0d chains, %0d cycles, %0d failing", CHAINS, cycles, errors);
     end
   endtask
 
