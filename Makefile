@@ -25,6 +25,7 @@ xprop:
 	scripts/xprop_sim.sh
 
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # Rebuilds the layout from synthesis to GDS, then runs the sign-off tool and
