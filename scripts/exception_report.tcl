@@ -364,6 +364,7 @@ if {$mode eq "func"} {
   }
   say "CORE_CLK registers: [llength $core_clock] clock pins, [llength $core_data] data pins"
   set reached 0
+  set reached_paths {}
   foreach statement $statements {
     if {[dict get $statement kind] ni $path_kinds} continue
     set pattern [pattern_of $statement]
@@ -387,6 +388,10 @@ if {$mode eq "func"} {
       set launch [object_name [sta::get_property $end startpoint_clock]]
       set start [sta::get_property $end startpoint]
       if {$launch ne "core_clk" || [$start is_top_level_port]} continue
+      # A setup and a hold end of one path count once
+      set path "[dict get $statement site] [get_full_name $start] [get_full_name [$end pin]]"
+      if {[dict exists $reached_paths $path]} continue
+      dict set reached_paths $path 1
       incr reached
       if {$reached <= 20} {
         fail "[dict get $statement site] reaches the core_clk register path [get_full_name $start] -> [get_full_name [$end pin]]: [dict get $statement text]"

@@ -1,0 +1,548 @@
+Omegna-ACQ integration notes
+============================
+
+Omegna-ACQ is one flat die of 2,590 um a side in IHP SG13G2, with a core of
+1,850 um a side inside a ring of 64 pads, 16 on each side, for the QFN-64
+pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
+The ADC writes samples on its own forwarded clock, and the host reaches the
+registers over SPI.
+
+The chip is not signed off. Figures marked run 07 come from the last complete
+sign-off run, recorded in the run record Clock trunk, repaired clock branches
+and the ECO stage, and will change with the final run.
+
+
+Supplies
+--------
+
+The chip has two supplies:
+
+- VDD and VSS at 1.2 V feed the core, the SRAMs and the core side of every
+  pad cell (sg13g2_IOPadVdd, sg13g2_IOPadVss).
+- IOVDD and IOVSS at 3.3 V feed the pad ring (sg13g2_IOPadIOVdd,
+  sg13g2_IOPadIOVss). The interface specification names them VDDIO and VSSIO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - Signal pads
+   * - West
+     - 2
+     - 2
+     - 1
+     - 1
+     - 10
+   * - North
+     - 2
+     - 2
+     - 1
+     - 1
+     - 10
+   * - East
+     - 2
+     - 2
+     - 3
+     - 3
+     - 6
+   * - South
+     - 2
+     - 2
+     - 1
+     - 1
+     - 10
+   * - Total
+     - 8
+     - 8
+     - 6
+     - 6
+     - 36
+
+The core grid is fed from the 8 VDD and 8 VSS pads only. The IR-drop analysis
+takes one feed point on the strap of each of these 16 pads, so every supply pad
+must be bonded.
+
+Timing is analysed with the core supply between 1.08 V and 1.32 V and the pad
+ring between 3.0 V and 3.6 V (see Corners and SRAM models below). The board
+keeps both supplies inside these ranges, ripple included.
+
+
+Pinout and bonding
+------------------
+
+Package pins are numbered counterclockwise seen from the top, from pin 1 at
+the north end of the west side. The table lists each side in pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West, north to south
+     - South, west to east
+     - East, south to north
+     - North, east to west
+   * - 1 adc_clk
+     - 17 VSS
+     - 33 VSS
+     - 49 VSS
+   * - 2 VDD
+     - 18 scan_en
+     - 34 IOVSS
+     - 50 adc_q[0]
+   * - 3 adc_valid
+     - 19 test_mode
+     - 35 IOVDD
+     - 51 adc_q[1]
+   * - 4 adc_i[7]
+     - 20 VDD
+     - 36 VDD
+     - 52 VDD
+   * - 5 adc_i[6]
+     - 21 scan_in[0]
+     - 37 status_lock
+     - 53 adc_q[2]
+   * - 6 VSS
+     - 22 scan_in[1]
+     - 38 status_irq
+     - 54 adc_q[3]
+   * - 7 adc_i[5]
+     - 23 scan_in[2]
+     - 39 IOVSS
+     - 55 IOVSS
+   * - 8 adc_i[4]
+     - 24 scan_in[3]
+     - 40 IOVDD
+     - 56 IOVDD
+   * - 9 IOVDD
+     - 25 IOVDD
+     - 41 VSS
+     - 57 adc_q[4]
+   * - 10 IOVSS
+     - 26 IOVSS
+     - 42 spi_miso
+     - 58 adc_q[5]
+   * - 11 adc_i[3]
+     - 27 scan_out[0]
+     - 43 spi_mosi
+     - 59 VSS
+   * - 12 adc_i[2]
+     - 28 scan_out[1]
+     - 44 IOVSS
+     - 60 adc_q[6]
+   * - 13 VDD
+     - 29 VSS
+     - 45 spi_cs_n
+     - 61 adc_q[7]
+   * - 14 adc_i[1]
+     - 30 scan_out[2]
+     - 46 spi_sclk
+     - 62 VDD
+   * - 15 adc_i[0]
+     - 31 scan_out[3]
+     - 47 IOVDD
+     - 63 core_rst_n
+   * - 16 VSS
+     - 32 VDD
+     - 48 VDD
+     - 64 core_clk
+
+Every input uses sg13g2_IOPadIn and every output sg13g2_IOPadOut16mA. The
+bond pads are 70 um squares on TopMetal2, placed outside the 180 um pad cells
+on a pitch of about 121.9 um (16 slots on the 1,950 um between the corner
+cells). The bond pad centres of all 64 pads are in the Omegna-ACQ pad list,
+which is generated from the routed database after a check against the RTL
+ports and the pinout. Bonding diagrams are taken from that list.
+
+test_mode and scan_en must be tied low on an application board, since both are
+0 in functional mode. scan_in[3:0] reach only the scan inputs of the flops
+there, and scan_out[3:0] are driven low.
+
+
+Core clock and oscillator
+-------------------------
+
+core_clk enters at pin 64, the west end of the north side, and the oscillator
+is placed next to that pin with a short trace. Pin 1 (adc_clk) lies just
+round the corner, so the two clock traces are kept apart on the board.
+
+On the die the pad drives a trunk of three sg13g2_buf_16 repeaters that are
+fixed before placement. TopMetal1 runs upright, so the trunk is a TopMetal1
+spine down the west side of the core and a Metal5 leg to the centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater
+     - Position (um)
+     - Drives
+   * - clktrunk_pad
+     - 399.84, 2207.52
+     - The TopMetal1 spine, in a 91 um channel of the power straps
+   * - clktrunk_spine
+     - 399.84, 1292.76
+     - The Metal5 leg east to the core centre
+   * - clktrunk_centre
+     - 1274.88, 1292.76
+     - The root of the core_clk tree, beside the engine clock gate
+
+Insertion delay counts from the core_clk pin through the trunk to every flop
+and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 07)
+     - Slow
+     - Fast
+     - Limit
+   * - Insertion, func
+     - 2.668 ns
+     - 1.172 ns
+     - 3.5 ns
+   * - Insertion, scan modes
+     - 2.984 ns
+     - 1.350 ns
+     - 3.5 ns
+   * - Skew, func
+     - 0.177 ns
+     - 0.089 ns
+     - 0.6 ns
+   * - Skew, scan modes
+     - 0.493 ns
+     - 0.267 ns
+     - 0.6 ns
+
+The clock uncertainty in every mode is 300 ps for setup and 50 ps for hold.
+The oscillator's jitter and any noise picked up on the trace must fit inside
+it. The constraints declare core_clk with the default waveform, so they assume
+a 50% duty cycle at the pin. Note that the input pad passes a falling edge
+about 0.65 ns later than a rising one at the slow corner, which the tree
+already allows for at the falling-edge MISO flops in the scan modes.
+
+The same pin carries the 25 MHz scan shift clock in test.
+
+
+Board timing
+------------
+
+Every budget counts from the clock edge at the chip's own pin, so board delays
+between the ADC or host and the chip come out of these figures. Every input is
+timed with the kit's sg13g2_buf_4 as its driver, and every output drives a
+10 pF board load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference at the pin
+     - Min
+     - Max
+     - Meaning for the board
+   * - adc_valid, adc_i[7:0], adc_q[7:0]
+     - adc_clk rising
+     - 2 ns
+     - 20 ns
+     - Data holds at least 2 ns after the edge and settles at most 20 ns
+       after it
+   * - spi_mosi, spi_cs_n
+     - spi_sclk falling
+     - 0 ns
+     - 45 ns
+     - The host changes them at most 45 ns after the falling edge
+   * - spi_miso
+     - spi_sclk rising
+     - 0 ns
+     - 40 ns
+     - Launched on the falling edge and valid at the pin 40 ns before the
+       next rising edge into 10 pF, which leaves those 40 ns for the trace
+       and the host's setup time
+   * - status_irq, status_lock
+     - core_clk rising
+     -
+     - 20 ns
+     - Levels, at the pin at most 20 ns after the core_clk edge that sets
+       their register, into 10 pF
+   * - core_rst_n
+     - none
+     -
+     -
+     - Asynchronous, released on chip through reset synchronizers
+
+The clocks are adc_clk at 20 MHz (50 ns), spi_sclk up to 10 MHz (100 ns) and
+core_clk at 100 MHz. adc_clk and spi_sclk are asynchronous to core_clk.
+
+SPI uses mode 0. The host also keeps the frame timing of the interface
+specification (SPI): the lead from spi_cs_n falling to the first SCLK edge,
+the lag after the last SCLK edge and the time spi_cs_n stays high between
+frames.
+
+spi_miso is always driven, also while spi_cs_n is high. It cannot share a MISO
+line with another slave unless the board adds a buffer with its own enable.
+
+The 10 pF load is above the max_capacitance of the output pad cell but inside
+its delay tables, so sign-off judges the output timing from those tables and
+exempts the seven output pads from the capacitance limit, with that reason.
+
+
+Status outputs
+--------------
+
+status_irq and status_lock are levels from core_clk registers, and the host
+samples them asynchronously. They therefore have no output clock to budget
+against, and the functional constraints bound them instead with a maximum
+delay of 20 ns from the clock edge, pad and 10 pF load included, as the
+interface specification sets (Port timing). A host that samples them with its
+own clock must synchronize them. Both are low from a core reset until an
+event sets them, and the host clears them by writing 1 to the STATUS bits
+behind them.
+
+
+Reset
+-----
+
+core_rst_n asserts asynchronously in every domain. It is released through
+reset_sync in the core_clk and adc_clk domains, on the second edge of each
+clock after the pin rises. The soft resets are bits of CTRL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - core_rst_n low
+     - All three domains
+     - 100 ns (two adc_clk periods)
+   * - CTRL.ADC_RST = 1
+     - The ADC front end, both buffer toggles and their synchronizers, the
+       buffer records and the lock-time handshake
+     - 200 ns (four adc_clk periods)
+   * - CTRL.ENG_RST = 1
+     - Search and verification sequencers and the engine datapath
+     - 80 ns (eight core_clk cycles, the restart of the gated clock)
+   * - spi_cs_n high
+     - The SPI bit counter and shift register
+     - 50 ns
+
+A soft reset is set by one SPI write and cleared by another, and a write frame
+is 40 SCLK periods, so SPI cannot make either soft reset shorter than its
+minimum.
+
+We bring the chip up in this order:
+
+1. Hold core_rst_n low while the supplies ramp, and for at least 100 ns after
+   they are stable. Hold spi_cs_n high.
+2. Release core_rst_n. CTRL resets to 0x0000_0005, so the ADC front end stays
+   in its soft reset with VERIFY_EN set.
+3. Start the first SPI frame. The SPI logic frames nothing until spi_cs_n has
+   been high after the core reset, and the first frame that it accepts is the
+   first that starts after the release.
+4. Write ADC_CFG, which accepts writes only while ADC_RST is 1.
+5. Clear ADC_RST. The front end leaves reset on the second adc_clk edge after
+   that, and stores samples from then on.
+6. Write IRQ_EN and the search registers, then set START.
+
+ADC_RST is accepted only while the engine is idle. A write that sets it while
+the engine is busy leaves the bit clear and sets WRITE_IGNORED. A frame cut by
+a core reset performs no access.
+
+
+Scan test
+---------
+
+Four chains cover every flop of the three domains. They were stitched after
+placement, with a lockup latch wherever a chain passes between clock branches.
+The counts below are those of the chain report of the run 07 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Lockup latches
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 1,171 (32 of them on the falling edge)
+     - 3
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - 1,172
+     - 0
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - 1,172
+     - 0
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - 1,172
+     - 0
+
+Loading one pattern while the last one is unloaded takes 1,172 shift cycles,
+46.9 us at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - core_clk
+   * - scan_shift
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+   * - scan_capture
+     - 1
+     - 0
+     - 10 ns, one pulse
+
+In both test modes the test clock muxes put the adc_clk and spi_sclk domains
+on core_clk, and the reset synchronizers pass core_rst_n straight to every
+flop. The tester therefore:
+
+- holds adc_clk and spi_sclk low
+- holds core_rst_n high while shifting, and steady around every clock edge
+- holds spi_cs_n low for the whole shift, because spi_cs_n high clears the
+  SPI bit counter and input shift register (37 flops) in test mode too, and
+  test_mode does not bypass that clear
+- changes scan_en only while core_clk is low between pulses, since sign-off
+  holds it constant in each mode
+
+The tester drives and strobes every pin against the core_clk rising edge at
+its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - scan_shift
+     - scan_capture
+   * - scan_in[3:0], input
+     - 0 to 8 ns after the edge
+     - 0 to 2 ns after the edge
+   * - scan_out[3:0], spi_miso, output
+     - Valid 8 ns before the next edge
+     - Valid from 18 ns after the capture edge (see below)
+   * - adc_valid, adc_i, adc_q, spi_mosi, input
+     - 3 to 8 ns after the edge
+     - 3 to 5 ns after the edge
+   * - spi_cs_n, input
+     - Held low
+     - 3 to 5 ns after the edge
+
+The ADC and SPI flops are clocked about 2.5 ns after the core_clk pin through
+the test clock muxes, so the tester changes those inputs no earlier than 3 ns
+after the edge to avoid a race.
+
+The capture constraints put a multicycle of 2 for setup (1 for hold) on
+spi_miso and scan_out[3:0]. The MISO flops launch on the falling edge, half a
+period after the capture edge, so one capture period would leave them 5 ns
+for flop, pad and board. The bit that a capture edge puts on a chain end is
+read in the following shift cycle, never at the next capture period. Both
+multicycles rely on this strobe:
+
+- The tester pulses core_clk once at the functional period with scan_en low,
+  then stops the clock low and raises scan_en.
+- It strobes spi_miso and scan_out 35 ns after the capture edge, at the
+  strobe point of the following shift cycle, whose first edge comes 40 ns
+  after the capture edge.
+- Both outputs are valid from 18 ns after the capture edge (two capture
+  periods less their 2 ns output delay) and hold their value up to the
+  strobe.
+
+
+Power and IR drop
+-----------------
+
+Power is taken with the activity of the testbench's sustained workload, a full
+search at 32 lanes and a dwell of four intervals. IR drop is the static drop
+at that power, with the 16 core supply pads as the only sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 07)
+     - Value
+     - Limit
+   * - Power at the workload
+     - 7.55 mW
+     -
+   * - Of which clock
+     - 3.71 mW
+     -
+   * - Equivalent current at 1.2 V
+     - about 6.3 mA
+     -
+   * - Static IR drop, VSS
+     - 1.54 mV (0.13%)
+     - 36 mV (3%)
+   * - Static IR drop, VDD
+     - 1.46 mV (0.12%)
+     - 36 mV (3%)
+
+No run reports the power that the pad ring draws from IOVDD into the 10 pF
+loads.
+
+
+Corners and SRAM models
+-----------------------
+
+Setup is judged at the slow corner, and hold at the slow and fast corners,
+with 5% OCV. The typical corner is analysed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Pad cells (core / ring)
+     - SRAM models
+     - Extraction
+   * - Slow
+     - 1.08 V, 125 C
+     - 1.08 V / 3.0 V, 125 C
+     - 1.08 V, 125 C
+     - Maximum
+   * - Typical
+     - 1.20 V, 25 C
+     - 1.2 V / 3.3 V, 25 C
+     - 1.20 V, 25 C
+     - Nominal
+   * - Fast
+     - 1.32 V, -40 C
+     - 1.32 V / 3.6 V, -40 C
+     - 1.32 V, -55 C
+     - Minimum
+
+The kit ships its fast SRAM models at -55 C only, so the fast corner uses
+them beside cells and pads at -40 C. Fast-corner figures at the SRAM pins are
+therefore taken 15 C colder than the rest of that corner.
+
+
+What sign-off did not run
+-------------------------
+
+- The kit's extra DRC rules on the whole die. Sign-off runs the kit's deck
+  with its density rules but leaves the extra rules out at this size, because
+  they run for more than an hour on this die. A configuration that runs them
+  once on the final layout exists, but they have not been run on the whole
+  die and remain open. The fill rules among them were run on two clips only
+  (run 06).
+- The routing top-layer check. It stands as a tool row in the pending list,
+  because the check counts the TopMetal2 bond pads of the 36 signal ports as
+  wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
+  routed signal rises above Metal5.
+
+Run 07 also leaves two electrical items open at the slow corner: slew at 14
+psum SRAM write data and bit-mask pins, and capacitance at 3 pins of the psum
+port logic. They are inside the core and do not change the board budgets
+above.
