@@ -146,9 +146,20 @@ own-checks:
 	    tail -n 3 $(OWN_OUT)/clock_checks_$${mode}_$$corner.log; \
 	  done; \
 	done; \
-	SPEF_SLOW=$$(ls $(SIGNOFF_SPEF)/slow*.spef 2>/dev/null | head -n 1) SPEF_FAST=$$(ls $(SIGNOFF_SPEF)/fast*.spef 2>/dev/null | head -n 1) \
-	  TABLE=$(OWN_OUT)/sram_clock_table.rst $(OPENROAD) scripts/sram_clock_table.tcl > $(OWN_OUT)/sram_clock_table.log 2>&1 || failed=1; \
-	tail -n 3 $(OWN_OUT)/sram_clock_table.log; \
+	for mode in func scan_capture; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) spef=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef ;; \
+	      fast) spef=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    MODE=$$mode CORNER=$$corner SPEF=$$spef OUT=$(OWN_OUT)/sram_clock \
+	      $(OPENROAD) scripts/sram_clock_table.tcl > $(OWN_OUT)/sram_clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    tail -n 1 $(OWN_OUT)/sram_clock_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	IN=$(OWN_OUT)/sram_clock TABLE=$(OWN_OUT)/sram_clock_table.rst tclsh scripts/sram_clock_merge.tcl \
+	  > $(OWN_OUT)/sram_clock_table.log 2>&1 || failed=1; \
+	tail -n 1 $(OWN_OUT)/sram_clock_table.log; \
 	scripts/xprop_sim.sh --out $(OWN_OUT)/xprop > $(OWN_OUT)/xprop.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/xprop.log; \
 	scripts/scan_shift_sim.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \

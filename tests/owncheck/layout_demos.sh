@@ -67,9 +67,7 @@ variant "$base_cts" hold_flood &&
     ODB=$work/hold_flood.odb $openroad_run scripts/hold_buffers.tcl
 
 # SRAM CLOCK TABLE
-variant "$base_cts" sram_clock_cut &&
-  expect_failure sram_clock_table_cut "u_grid1.u_ram/A_CLK has no propagated clock" \
-    ODB=$work/sram_clock_cut.odb TABLE=$work/sram_clock_table_cut.rst $openroad_run scripts/sram_clock_table.tcl
+# Its failing inputs, a cut SRAM clock among them, are in tests/sram_table/run.sh.
 
 # LAYERS AND PINS
 variant "$base_final" misplaced &&
