@@ -1,9 +1,9 @@
 # ECO REPAIR
 # One mode's repair on the routed design, timed with parasitics extracted from
 # its wires at the RC of each sign-off corner (flow/eco_extract.tcl): max at
-# slow, min at fast. The functional mode also repairs
-# slew and capacitance, which placement and global-route estimates left over
-# the SRAM pins' limits; each scan mode repairs hold only. New cells are
+# slow, min at fast. Each mode repairs slew, capacitance and hold; the
+# functional mode first buffers the SRAM pins that placement and global-route
+# estimates left over their limits. New cells are
 # legalized among the placed ones, and every net that gained or lost a pin, or
 # whose cells moved, loses its wires and is listed for the ECO route
 # (flow/eco_route.tcl). Environment: ECO_IN and ECO_OUT (databases), ECO_MODE
@@ -166,11 +166,13 @@ proc pin_buffers {} {
 }
 
 # REPAIR
+# Slew and capacitance are repaired in every mode: nets that a mode holds
+# constant, such as the scan output gates in func, are judged in the others.
 remove_fillers
 if {$mode eq "func"} {
   pin_buffers
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
 detailed_placement
 check_placement

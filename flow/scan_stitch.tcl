@@ -174,7 +174,11 @@ foreach members $chains {
 
   # The RTL ties the scan output low, so the tie cell goes. The chain's end
   # reaches the pad through an AND with test_mode, which keeps the pin low in
-  # functional mode as the specification states.
+  # functional mode as the specification states. The gate stands at the
+  # core edge in front of its pad: its output is constant in func mode, where
+  # the flow repairs, so a long wire after it was never buffered (2.4 mm and
+  # 343 fF in the closure run of ed16bc8), while the chain end's own net is
+  # live in func mode and is repaired.
   set out_pin [[$block findInst u_pad_scan_out$chain] findITerm c2p]
   set tie_net [$out_pin getNet]
   $out_pin disconnect
@@ -186,8 +190,10 @@ foreach members $chains {
     }
   }
   set gate [odb::dbInst_create $block $out_gate_master scan_out_gate_$chain]
-  set x [[$source_inst getBBox] xMin]
-  set y [[$source_inst getBBox] yMin]
+  set core [$block getCoreArea]
+  lassign [$out_pin getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$out_gate_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$out_gate_master getHeight])}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $source_net
