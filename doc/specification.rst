@@ -637,6 +637,41 @@ Memories
 Every SRAM reads synchronously: the word addressed at a rising edge appears at
 DOUT after that edge and holds until the next read.
 
+Timing models
+~~~~~~~~~~~~~
+
+Sign-off times the standard cells, the pads and the SRAMs at three corners.
+The kit ships the SRAMs' fast model at -55 C only, so the fast corner mixes
+temperatures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Pads
+     - SRAMs
+     - Extraction
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V and 3.0 V, 125 C
+     - slow_1p08V_125C
+     - 1.12 times nominal capacitance
+   * - typical
+     - 1.20 V, 25 C
+     - 1.2 V and 3.3 V, 25 C
+     - typ_1p20V_25C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V and 3.6 V, -40 C
+     - fast_1p32V_m55C
+     - 0.88 times nominal capacitance
+
+The fast SRAM figures are 15 C colder than the cells'. No model at -40 C
+exists to bound the difference, so the SRAM paths at the fast corner are
+judged on the -55 C model as it stands, and the integration notes say so.
+
 
 Size and LANES
 --------------
@@ -695,8 +730,23 @@ facing south) east of the ADC corner, with the replay capture registers below
 their DOUT pins. The psum SRAMs sit on the east edge with their pins facing
 each other across a channel, beside the FFT. The grid SRAMs sit flush with
 the south edge (orientation MX, pins facing north) under the grid pipeline.
-The lanes, NCO and code generator fill the centre. Macros keep a halo, and the
-channels between them carry soft blockages.
+The lanes, NCO and code generator fill the centre. Macros keep a halo of
+20 um, side-by-side macros stand 40 um apart, and the gaps between them carry
+soft blockages.
+
+The psum channel is 100 um high, so 60 um of rows remain between the halos.
+It holds the psum port logic: the drivers of the psum address, enable, write
+data and bit-mask pins (the lane-0 dump registers among them, which drive the
+shared write data), the read multiplexers, the capture registers behind them
+and the tie cells of the psum pins, about 4,400 um\ :sup:`2` in all. These
+cells are placed by a region over the channel during global placement, and
+the region is released before repair, so buffers and ECO cells may join them
+there. A partial blockage there would be taken by the detailed placer as a
+full one and push the port logic round psum0.
+
+Each scan output gate (an AND with test_mode) stands at the core edge in front
+of its pad. Its output is constant in functional mode, so it gets no repair
+there, and the long wire is the chain end's, which is live in every mode.
 
 Power grid
 ----------
@@ -718,9 +768,9 @@ west core edge level with the core centre, and one beside the engine clock
 gate at the core centre, whose output is the root of the core_clk tree. The
 spine between the first two is routed on TopMetal1, the leg from the second
 to the third on Metal5. Every clock net above the leaf level, the trunk and
-the upper levels of the three trees, routes on Metal5 across and TopMetal1
-upright; the leaf nets to flops and SRAMs use Metal2 to Metal5 like the
-signals. Insertion counts from the pad, through the trunk, to each flop and
+the upper levels of the three trees, routes on Metal2 to Metal5 like the
+signals, with the Metal5 leg and the TopMetal1 spine given their own routing
+guides. Insertion counts from the pad, through the trunk, to each flop and
 SRAM clock pin.
 
 Below the root the tree is balanced across the engine clock gate. Each SRAM
