@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/omegna_acq.toml
 
-.PHONY: all test model cases bench mutants xprop placed-png routed-png clean
+.PHONY: all test model cases bench mutants xprop formal placed-png routed-png clean
 
 all: test
 
@@ -23,6 +23,10 @@ mutants:
 
 xprop:
 	scripts/xprop_sim.sh
+
+# The proofs behind design review M1 (SymbiYosys with z3).
+formal:
+	tests/formal/run_read_last.sh
 
 -include flow/flow.mk
 -include flow/handoff.mk

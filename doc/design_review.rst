@@ -4,7 +4,8 @@ Omegna-ACQ design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix that the specification now carries and the test or run that covers it. A
-second reading of the plan added rows N1 to N3. Which of these runs pass on
+second reading of the plan added rows N1 to N3. Row M1 is a mutant of the
+sign-off mutation check that no test can catch. Which of these runs pass on
 the design as it stands is kept in the README with its commit.
 
 .. list-table::
@@ -139,3 +140,22 @@ the design as it stands is kept in the README with its commit.
        a new timestamp.
      - Bench run ``buffers``: a 100-cycle gap in mid-snapshot, then timestamps
        and a search checked
+   * - M1
+     - The mutant that inverts ``read_last`` in ``psum_buffer`` at its flop
+       output survives every bench run. The inverted flop toggles in every
+       cycle, and the lane sideband takes it at slot 1 of each lane, an odd
+       number of cycles after the load, where it equals the original flag.
+       ``fft_in_last_interval`` differs only if a read starts at slot 0 of a
+       lane of a read still running. With free inputs the unit shows this
+       after 69 cycles, from two interval ends 33 cycles apart.
+     - Low
+     - None in the RTL. ``replay`` ends intervals at least 1,024 cycles apart,
+       and a read starts 33 cycles after its interval end and runs for 1,008
+       cycles, so a read never starts while another runs. The mutant then
+       matches the original at every output of ``psum_buffer``, so no test at
+       the chip's ports can catch it, and it stays a survivor within the
+       mutant bar. This is a gap of the test set, not of the design.
+     - Formal run ``tests/formal/run_read_last.sh`` (SymbiYosys, smtbmc with
+       z3): the unit counterexample, equivalence of the original and the
+       mutant by k-induction under that interval spacing, and the spacing
+       proved on ``replay`` with free inputs

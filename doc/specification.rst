@@ -508,6 +508,12 @@ The plan's pipeline is kept where it is visible to verification:
   interval, so the write bank changes after that dump. The FFT starts reading a
   bank 32 cycles after the interval boundary, one lane every 32 cycles, and
   never in the same cycle as a write to that bank.
+- The last-interval flag is latched when the read of an interval starts and
+  travels with the first point of every lane, so that only the bins of
+  interval DWELL - 1 are compared with THRESHOLD and offered to the peak
+  sort. Interval ends are at least 1,024 engine cycles apart, so the read of
+  one interval, which starts 33 cycles after its end and lasts 1,008 cycles,
+  has finished before the next one starts.
 - The snapshot read address is registered at the SRAM, its output is captured
   in the next cycle by registers placed at the DOUT pins, and the broadcast to
   the lanes comes from one register copy per group of eight lanes.
