@@ -129,6 +129,7 @@ OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/own
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-run:
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml -D variant=$(ECO_VARIANT) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
 
