@@ -89,3 +89,23 @@ Area is standard-cell area without fillers.
      - 0
      - 587,673
      - TopMetal1 trunk (R11), ECO stage; sign-off OPEN: timing, DRC, LVS met, slew and capacitance at psum pins open
+   * - :doc:`08 <08_psum_channel_and_closure>` ``pass8``
+     - 1e4fb71 less the tie cells in the group
+     - Global route (stopped in detailed route)
+     - +0.52
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 
+     - Psum port logic in its channel; write data nets 463 to 133 um of guide a net
+   * - :doc:`08 <08_psum_channel_and_closure>` closure 1
+     - ed16bc8, clean checkout
+     - GDS, ECO, sign-off
+     - +1.192 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 589,159
+     - Sign-off OPEN: psum misses gone; scan output gate 0 at 343 fF, and the bond-pad tool row
