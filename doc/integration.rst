@@ -7,9 +7,9 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-The chip is not signed off. Figures marked run 07 come from the last complete
-sign-off run, recorded in the run record Clock trunk, repaired clock branches
-and the ECO stage, and will change with the final run.
+The chip is not signed off. Figures marked closure run come from the second
+closure run of commit 9254994, recorded in the run record Psum channel
+region, ECO at the sign-off RC, closure run.
 
 
 Supplies
@@ -194,25 +194,25 @@ and SRAM clock pin:
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 07)
+   * - Figure (closure run)
      - Slow
      - Fast
      - Limit
    * - Insertion, func
-     - 2.668 ns
-     - 1.172 ns
+     - 2.930 ns
+     - 1.274 ns
      - 3.5 ns
    * - Insertion, scan modes
-     - 2.984 ns
-     - 1.350 ns
+     - 3.038 ns
+     - 1.355 ns
      - 3.5 ns
    * - Skew, func
-     - 0.177 ns
-     - 0.089 ns
+     - 0.271 ns
+     - 0.124 ns
      - 0.6 ns
    * - Skew, scan modes
-     - 0.493 ns
-     - 0.267 ns
+     - 0.544 ns
+     - 0.229 ns
      - 0.6 ns
 
 The clock uncertainty in every mode is 300 ps for setup and 50 ps for hold.
@@ -355,7 +355,7 @@ Scan test
 
 Four chains cover every flop of the three domains. They were stitched after
 placement, with a lockup latch wherever a chain passes between clock branches.
-The counts below are those of the chain report of the run 07 layout.
+The counts below are those of the chain report of the closure run's layout.
 
 .. list-table::
    :header-rows: 1
@@ -470,23 +470,20 @@ at that power, with the 16 core supply pads as the only sources.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 07)
+   * - Figure (closure run)
      - Value
      - Limit
    * - Power at the workload
-     - 7.55 mW
+     - 7.76 mW
      -
    * - Of which clock
-     - 3.71 mW
+     - 3.92 mW
      -
    * - Equivalent current at 1.2 V
-     - about 6.3 mA
+     - about 6.5 mA
      -
-   * - Static IR drop, VSS
-     - 1.54 mV (0.13%)
-     - 36 mV (3%)
-   * - Static IR drop, VDD
-     - 1.46 mV (0.12%)
+   * - Static IR drop, worse rail
+     - 1.79 mV (0.15%)
      - 36 mV (3%)
 
 No run reports the power that the pad ring draws from IOVDD into the 10 pF

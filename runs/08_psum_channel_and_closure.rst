@@ -162,4 +162,91 @@ count, while the 36 signal ports sit on the kit's bond pads, which are
 TopMetal2. No signal wire is above Metal5, and TopMetal1 carries only the
 914.76 um of the clock spine.
 
-SECOND CLOSURE RUN
+Second closure run
+------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+9254994, which holds the scan output gates at their pads, the ECO's slew and
+capacitance repair in every mode and the corrected fast extraction. Global
+route had no overflow (9.40%) and +0.36 ns of setup. The ECO buffered five
+SRAM input pins beside the pin in func (snap1 A_ADDR[0], [2], [3], [8] and
+grid1 A_WEN, up to 1.00 ns against 0.60 ns), added one hold buffer in
+scan_capture, and its route ended with no violation. The scan output pads'
+c2p pins were no longer over slew. Sign-off::
+
+    FAIL  electrical   25 of 29 items passed, 467 s
+        fail pending/capacitance/*: nothing fails under the pending row omegna_acq:electrical:capacitance/*: remove the row
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_snapshot_buffer.u_snap1.u_ram/A_DIN[19] 0.6222 ns (at most 0.5952)
+        fail slew/scan_shift/slow_1p08V_125C: (the same pin)
+        fail slew/scan_capture/slow_1p08V_125C: (the same pin)
+    OPEN  routing      5 of 6 items passed, 748 s
+    SIGNOFF FAIL omegna_acq (not signed off): 27 passed; failed: electrical; open: routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 07
+     - Closure run 1 (ed16bc8)
+     - Closure run 2 (9254994)
+   * - Setup, worst (ns)
+     - +1.404
+     - +1.192
+     - +1.079
+   * - Hold, worst (ns)
+     - +0.078
+     - +0.037
+     - +0.054
+   * - Pins over slew / capacitance at slow
+     - 14 / 3
+     - 1 / 1
+     - 1 / 0
+   * - Cell area (um2)
+     - 587,673
+     - 589,159
+     - 588,782
+   * - Utilization (own script)
+     - 52.74%
+     - 52.78%
+     - 52.77%
+   * - Insertion func / scan at slow (ns)
+     - 2.668 / 2.984
+     - 2.944 / 3.072
+     - 2.930 / 3.038
+   * - Skew func / scan at slow (ns)
+     - 0.177 / 0.493
+     - 0.314 / 0.543
+     - 0.271 / 0.544
+   * - IR drop
+     - 0.13%
+     - 0.19%
+     - 0.15%
+   * - Power (mW)
+     - 7.55
+     - 7.78
+     - 7.76
+
+Every own script passed on run 2, and ``make handoff`` built every view from
+its database (about 70 s). ``make signoff`` exited with an error, as it must
+on a FAIL verdict.
+
+The pending row for capacitance no longer matched anything, so sign-off
+failed it: it had been written for run 07 and the clean checkout carried it.
+It is removed now. The remaining miss is snap1 A_DIN[19]. Its driver is a
+hold delay cell (sg13g2_dlygate4sd3_1, net10275) placed by the flow's hold
+repair 365 um from the pin. The ECO did not list the pin over its limit
+before repair and did not touch the net, and its pin buffers read only the
+violators' report, so a pin under the limit at the ECO is never buffered
+and the 10% margin does not apply to SRAM inputs. Why the pin reads 0.622 ns
+at sign-off when the ECO, extracting at the same RC, did not list it, is not
+established. The next run needs the pin buffers to judge every SRAM input
+against its limit less the margin.
+
+Not run or not finished:
+
+- The run with the kit's extra DRC rules was started on the layout of closure
+  run 1 (``signoff run signoff/omegna_acq_extra_drc.toml --only drc``, 4
+  cores); it had not ended after 80 minutes, when this record was written,
+  and was not run on the layout of closure run 2.
+- ``pass8`` was not finished.
+- ``signoff run --release`` was not run, since the design is not signed off.

@@ -109,3 +109,13 @@ Area is standard-cell area without fillers.
      - 0
      - 589,159
      - Sign-off OPEN: psum misses gone; scan output gate 0 at 343 fF, and the bond-pad tool row
+   * - :doc:`08 <08_psum_channel_and_closure>` closure 2
+     - 9254994, clean checkout
+     - GDS, ECO, sign-off, hand-off
+     - +1.079 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 588,782
+     - Sign-off FAIL: one SRAM pin over slew (0.622 against 0.595 ns) and a stale pending row; every own script passes

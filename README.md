@@ -10,99 +10,119 @@ with six SRAMs in a QFN-64 pad ring, and is implemented as one flat level.
 
 ![Routed layout](doc/omegna_acq_routed.png)
 
-The picture is the routed GDS of run 07 (`make routed-png
-PICTURE_VARIANT=pass7_eco3`), with the seal ring and fill: snapshot SRAMs on the north edge, psum SRAMs on the east, grid
+The picture is the routed GDS of run 08's second closure run (commit
+9254994), with the seal ring and fill: snapshot SRAMs on the north edge, psum
+SRAMs on the east with their port logic in the channel between them, grid
 SRAMs on the south, the logic between them and the QFN-64 pad ring with bond
-pads. The placed view of run 01 is doc/omegna_acq_placed.png.
+pads.
 
 ## Targets and measured figures
 
-The design is **not signed off**. The last complete `signoff run` is run 07
-(runs/07_trunk_and_eco.rst): flow variant `pass7_eco3`, the layout rebuilt
-from the floorplan with the clock trunk and finished by the ECO stage, on the
-flow of commit 01b5ee7. Its misses are in signoff/pending: slew and capacitance at a few
-psum SRAM pins, and the tool row for the bond pads. Figures are from run 07
-unless a row says otherwise.
+The design is **not signed off**. The closure run is one `make signoff` on a
+clean checkout of commit 9254994, with an empty build folder and the default
+variant (runs/08_psum_channel_and_closure.rst). It gave **SIGNOFF FAIL**: one
+SRAM input over slew at slow (snapshot SRAM 1 A_DIN[19], 0.622 ns against
+0.595 ns), and the pending row for capacitance, which no longer failed and has
+since been removed. The routing row is a tool row. Every other check of the
+sign-off tool and every own script passed. The figures below are that run's
+unless a row says otherwise; runs/signoff.csv is recorded from it.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func | 10 ns at slow, 5% OCV, 300 ps | met at every corner, WNS +1.404 ns slow, +3.155 typ, +3.727 fast | 07 sign-off |
-| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +9.703 ns / +1.404 ns at slow | 07 sign-off |
-| Hold, every mode | slow and fast, 50 ps | met in func, scan_shift and scan_capture at every corner, worst +0.078 ns (scan_shift and scan_capture, fast); func +0.113 ns fast, +0.310 ns slow | 07 sign-off |
-| Insertion, func / scan | at most 3.5 ns | 2.668 ns / 2.984 ns at slow (1.172 / 1.350 ns fast) | 07 own script |
-| Skew, func / scan | at most 0.6 ns | 0.177 ns / 0.493 ns at slow (0.089 / 0.267 ns fast) | 07 own script |
-| Clock trunk | TopMetal1 spine, Metal5 leg, repeaters (R11) | spine on TopMetal1 at x = 400 um, leg on Metal5 to the core centre, three repeaters | 07 flow and layers script |
-| Hold buffers | under 8% of cell area | 0.45% (161 buffers) | 07 own script |
-| Utilization | 53% routed | 52.74% | 07 own script |
-| Die | square, pads outside the I/O ring | 2,590 um, core 1,850 um | flow/config.mk |
-| Static IR drop | 3% per rail | 0.13% (1.54 mV on VSS, 1.46 mV on VDD), pads as sources | 07 sign-off |
-| Power, workload | | 7.55 mW (3.71 mW clock) | 07 sign-off |
-| Routing, antennas | clean | 0 router markers, 0 antennas, no open; no signal above Metal5 | 07 sign-off and layers script |
-| LVS | clean | 23 of 23 items | 07 sign-off |
-| DRC | no marker | no marker: the kit deck with density rules (its extra rules are off at this size) | 07 sign-off |
-| Slew, capacitance | Liberty and SDC limits | open: 14 pins over slew and 3 over capacitance at slow, all at the psum SRAMs | 07 sign-off |
-| Cells | about 30,000 | 34,476 at synthesis (26,841 without buffers), 30,457 placed | 01 |
+| Setup, func | 10 ns at slow, 5% OCV, 300 ps | met at every corner, +1.079 ns slow, +3.131 typ, +3.678 fast | sign-off |
+| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.852 ns / +1.079 ns at slow | sign-off |
+| Hold, every mode | slow and fast | met everywhere, worst +0.054 ns (scan modes, fast); func +0.092 ns fast, +0.333 ns slow | sign-off |
+| Insertion, func / scan | at most 3.5 ns | 2.930 ns / 3.038 ns at slow (1.274 / 1.355 ns fast) | own script |
+| Skew, func / scan | at most 0.6 ns | 0.271 ns / 0.544 ns at slow (0.124 / 0.229 ns fast) | own script |
+| Clock trunk | TopMetal1 spine, Metal5 leg, repeaters (R11) | spine on TopMetal1 (914.76 um), leg on Metal5, three repeaters | sign-off and layers script |
+| Slew, capacitance, fanout | Liberty and SDC limits | **open**: 1 pin over slew at slow (snap1 A_DIN[19] 0.622 ns against 0.595 ns); capacitance and fanout met; every psum miss of run 07 gone | sign-off |
+| Hold buffers | under 8% of cell area | 0.42% | own script |
+| Utilization | 53% routed | 52.77% | own script |
+| Die | 2,590 um square (locked goal) | 2,590 um, core 1,850 um | sign-off goals |
+| Static IR drop | 3% per rail | 0.15% (1.79 mV), pads as sources | sign-off |
+| Power, workload | | 7.76 mW (3.92 mW clock) | sign-off |
+| Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas; top-layer row open as a tool row (bond pads are TopMetal2) | sign-off, layers script |
+| LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules (extra rules: see Open) | sign-off |
+| Cells | about 30,000 | 34,356 at synthesis (26,743 without buffers), 32,763 placed | sign-off |
 | LANES | 24 to 32 | 32 | specification, Size and LANES |
-| Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | 07 sign-off bench |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass, 99.3% lines and 98.3% branches, 30/30 and 19/20 | 07 sign-off |
-| Four-state run | no control output unknown | passes | 07 own script |
-| Scan chains | four, balanced | 1171/1172/1172/1172 flops, all flush at 25 MHz | 07 scan shift simulation |
+| Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | sign-off bench |
+| Bench, coverage, mutants | pass, 90%, bars | 12 runs pass, 99.3% lines and 98.3% branches, mutants 100% and 95% of control | sign-off |
+| Exceptions | every one with a reason | 19,752 excepted of 43,628 timed endpoints, none on a core_clk register path | sign-off, exception report (run 07 layout) |
+| Four-state run | no control output unknown | passes | own script |
+| Scan chains | four, balanced | 1171/1172/1172/1172 flops, all flush at 25 MHz, capture strobe asserted | scan shift simulation |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and design review table
-  (R1 to R11 and N1 to N3).
+- Specification, interface specification, design review table (R1 to R11,
+  N1 to N3, M1) and integration notes.
 - Bit-accurate reference model with its self-test, and the generated cases.
 - Full-size RTL at LANES = 32 with every unit of the plan; RTL freeze at
-  commit 4406ac7 (runs/rtl_freeze.rst), outline die 2,590 um, core 1,850 um.
+  commit 4406ac7 (runs/rtl_freeze.rst), outline die 2,590 um, core 1,850 um,
+  held by the locked die-area goal.
 - Self-checking testbench of 12 runs, passing, with coverage and mutants in
-  CI.
-- Constraints for func, scan_shift and scan_capture; the flow from synthesis
-  to GDS with scan stitching, the clock trunk (TopMetal1 spine and Metal5
-  leg, design review R11), balanced trees with early SRAM branches, routing,
-  a scripted ECO stage on the routed design, seal ring and fill.
+  CI. The one surviving mutant (psum_buffer read_last inverted) is proved
+  unobservable at the chip's outputs (design review M1, `make formal`).
+- Constraints for func, scan_shift and scan_capture, with every exception's
+  reach counted (scripts/exception_report.tcl): no core_clk register path is
+  excepted, and the scan_capture multicycles rest on a tester strobe that the
+  scan shift simulation asserts.
+- The flow from synthesis to GDS: scan stitching, the clock trunk (TopMetal1
+  spine and Metal5 leg, design review R11), balanced trees with early SRAM
+  branches, the psum port logic placed in its channel, routing, a scripted
+  ECO stage that extracts at each sign-off corner's RC, seal ring and fill.
 - Timing: setup and hold met in every mode at every corner; insertion and
   skew within their limits in every mode at both corners.
-- DRC, LVS, antennas, IR drop, equivalence, gate-level runs and the
-  layout checks of the sign-off tool pass (run 07).
+- DRC, LVS, antennas, IR drop, power, equivalence, gate-level runs, coverage,
+  mutants and the layout checks of the sign-off tool pass in the closure run.
 - The project's own scripts: utilization, insertion and skew, clock slew,
-  hold buffers, SRAM clock table, layers and pins, four-state run and scan
-  shift simulation, each seen to fail on a bad input; all pass on run 07.
-- runs/signoff.csv holds the figures of run 07 (recorded with --record).
+  hold buffers, SRAM clock table, layers and pins, pad list, exception
+  report, four-state run and scan shift simulation, each seen to fail on a
+  bad input.
+- Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
+  doc/sram_clock_table.rst are generated from the closure layout.
 
-Open (each in signoff/pending with its figure):
+Open:
 
-- Slew at the psum SRAM write data and bit-mask pins (14 pins at slow, worst
-  1.13 ns against 0.60 ns) and capacitance at three pins (a psum capture
-  flop at 328.5 fF against 300 fF, psum1 A_DOUT[29] at 77.4 fF against
-  64 fF). Their shared nets run round psum0 from buffers on its far side; the
-  ECO stage judges nominal extraction with a 20% margin and did not reach
-  them. The next step is a placement region for the psum port logic in the
-  psum channel, which the flow's partial blockage kept empty (run 07).
-- `routing:top_layer` is a tool row: the check counts the kit's TopMetal2
-  bond pads of the 36 signal ports as wires above TopMetal1.
-- One mutant survives (psum_buffer read_last inverted on its flop output),
-  for which the bench author's argument is that no reachable schedule shows
-  it; a proof did not finish, so it stays listed here.
-- The extra rules of the kit's DRC deck are not run by sign-off in a design
-  of this size (decks.extra_rules is false); the fill rules among them were
-  run on two clips only (run 06).
+- Slew at one SRAM input at slow (snapshot SRAM 1 A_DIN[19], 0.622 ns
+  against 0.595 ns), driven by a hold delay cell 365 um from the pin. The ECO
+  stage did not report it over its limit and did not touch the net; its pin
+  buffers consider only pins already over the limit, so their margin never
+  applies. Listed in signoff/pending; the next closure run needs the fix.
+- `routing:top_layer` is a tool row: the check counts ports, and the 36
+  signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
+  Metal5, and scripts/layers_pins.tcl checks the layers in its place.
+- The kit's extra DRC rules (and the fill rules on the whole die) were started
+  once with `signoff run signoff/omegna_acq_extra_drc.toml --only drc` on the
+  layout of the first closure run (commit ed16bc8); it had not ended when this
+  README was written, and it has not been run on the final layout.
+- Release 1.0 (`signoff run --release` and its record) is not made, since the
+  design is not signed off.
+
+## Hand-off
+
+`make handoff`, after `make signoff`, writes build/handoff/ and fails on any
+missing or empty view: the GDS with seal ring and fill, a LEF abstract, Liberty
+models of the chip at slow, typical and fast in func mode, the gate netlist
+with and without supply pins, SPEF at each sign-off corner's RC, each mode's
+SDC as sign-off reads it, the pad list and the SRAM clock table. None of these
+is committed. doc/integration.rst holds the notes for chip integration and
+board design.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| doc/ | Specification, interface specification, design review |
+| doc/ | Specification, interface specification, design review, integration notes, pad list, SRAM clock table |
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | Self-checking top-level testbench |
 | model/ | Bit-accurate reference model, its self-test and the case generator |
-| tests/cases/ | Bench inputs and expected results written by the model's generator |
+| tests/ | Bench cases from the model, and the failing inputs of the project's own checks |
 | constraints/ | SDC per mode (func, scan_shift, scan_capture) |
-| flow/ | Tcl flow library and ORFS configuration |
-| scripts/ | The project's own checks and the layout picture |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| flow/ | Tcl flow library, ORFS configuration and hand-off scripts |
+| scripts/ | The project's own checks, generators and the layout picture |
+| signoff/ | Sign-off configurations, locked limits and the pending list |
 | runs/ | Table of runs and the record of each run that decided something |
 
 ## Tools
@@ -110,8 +130,8 @@ Open (each in signoff/pending with its figure):
 The project needs the machine's `signoff` command, which is its sign-off: only
 SIGNOFF PASS counts as signed off. It also uses Yosys with read_slang,
 OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME), Verilator, Icarus Verilog,
-KLayout with its Python module ($PYTHON_EXE), Python 3 with numpy, and the
-IHP SG13G2 kit in $PDK_ROOT.
+KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
+`make formal`), Python 3 with numpy, and the IHP SG13G2 kit in $PDK_ROOT.
 
 ## Commands
 
@@ -119,7 +139,9 @@ IHP SG13G2 kit in $PDK_ROOT.
 |---|---|
 | `make test` | The CI test: model self-test and case check, bench with mutants, flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
 | `make cases` | Regenerates tests/cases from the model |
+| `make formal` | The proofs behind design review M1 |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco) |
-| `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts |
+| `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
+| `make handoff` | The hand-off views, from the finished layout |
 | `make routed-png` | Draws doc/omegna_acq_routed.png from a routed GDS |
