@@ -24,30 +24,6 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set corner_capacitance {slow 1.12 fast 0.88}
 
-# Cut resistances from the technology LEF: each LAYER of TYPE CUT and its
-# RESISTANCE line.
-proc lef_cut_resistances {path} {
-  set cuts [dict create]
-  set layer ""
-  set cut 0
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set cuts $layer $ohms
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-      set cut 0
-    }
-  }
-  close $file
-  return $cuts
-}
-
 read_db $::env(ECO_IN)
 set cuts [lef_cut_resistances $tech_lef]
 if {[dict size $cuts] < 7} {

@@ -11,24 +11,8 @@ set corner_capacitance {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0
 # CUT RESISTANCES
 # The platform's cut resistances are a tenth of the technology LEF's, and
 # sign-off extracts with the LEF's, so they are taken from there.
-set cuts [dict create]
-set layer ""
-set cut 0
-set file [open $tech_lef]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cuts $layer $ohms
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-    set cut 0
-  }
-}
-close $file
+source [file join [file dirname [info script]] setup.tcl]
+set cuts [lef_cut_resistances $tech_lef]
 if {[dict size $cuts] < 7} {
   puts "HANDOFF EXTRACT FAIL: only [dict size $cuts] cut resistances found in $tech_lef"
   exit 1

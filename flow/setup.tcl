@@ -95,3 +95,27 @@ proc corner_libraries {corner sram_masters} {
 proc slow_libraries {sram_masters} {
   return [corner_libraries slow $sram_masters]
 }
+
+# Cut resistances from the technology LEF: each LAYER of TYPE CUT and its
+# RESISTANCE line.
+proc lef_cut_resistances {path} {
+  set cuts [dict create]
+  set layer ""
+  set cut 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $file
+  return $cuts
+}
