@@ -9,14 +9,13 @@
 # (flow/eco_route.tcl). Environment: ECO_IN and ECO_OUT (databases), ECO_MODE
 # (func, scan_capture or scan_shift), ECO_SPEF_SLOW and ECO_SPEF_FAST (its
 # parasitics) and ECO_NETS (the list of nets to route, appended to).
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
-foreach name {ECO_IN ECO_OUT ECO_MODE ECO_NETS ECO_SPEF_SLOW ECO_SPEF_FAST} {
+foreach name {ECO_OUT ECO_NETS} {
   if {![info exists ::env($name)]} {
     error "ECO: $name is not set."
   }
 }
-set mode $::env(ECO_MODE)
 # MARGINS
 # The extraction equals sign-off's, so the margins cover only what still
 # differs: every net that the repair changes loses its wires and is routed
@@ -24,32 +23,11 @@ set mode $::env(ECO_MODE)
 # is longer than that estimate wherever it bends round a macro or a blockage.
 # The 10% for slew and capacitance and the 0.03 ns for hold are allowances for
 # that, not measured figures; the run record compares the stage's last report
-# with sign-off.
+# with sign-off. What the router does to nets that no repair changed is
+# judged by flow/eco_check.tcl after the route.
 set hold_margin 0.03
 set slew_margin 10
 set cap_margin 10
-set sram_masters [list $snapshot_master $psum_master $grid_master]
-
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library [corner_libraries $corner $sram_masters] {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-source [file join [file dirname [info script]] layer_rc.tcl]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# PARASITICS
-# From flow/eco_extract.tcl on the same database, one file a corner. Nets that
-# an earlier mode's repair left without wires are extracted as their pins
-# alone.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 puts "ECO $mode: before repair"
 report_worst_slack -max
@@ -91,23 +69,15 @@ set locations_before [cell_locations]
 # margin gets a buffer beside it that takes over all its loads, and each SRAM
 # input pin over its slew limit less the margin gets a buffer beside it that
 # drives it alone. Pad pins face the board and are left out.
-proc violators {kind} {
-  sta::redirect_string_begin
-  report_check_types -max_$kind -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> pin limit value slack]} {
-      lappend pins [list $pin $limit $value]
-    }
-  }
-  return $pins
-}
-
 proc add_pin_buffer {iterm master_name take_loads} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
+  # A pin buffered in an earlier round keeps that buffer's name.
   set name eco_pin_[[$iterm getInst] getId]_[[$iterm getMTerm] getId]
+  set base $name
+  for {set round 2} {[$block findInst $name] ne "NULL"} {incr round} {
+    set name ${base}_$round
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   lassign [$iterm getAvgXY] found x y
   $buffer setLocation $x $y
@@ -131,38 +101,43 @@ proc add_pin_buffer {iterm master_name take_loads} {
 }
 
 proc pin_buffers {} {
-  set block [ord::get_db_block]
-  set margin [expr {1.0 - $::cap_margin / 100.0}]
   set drivers 0
   set sinks 0
-  foreach entry [violators capacitance] {
+  # The listing gives two decimals, so each figure is taken at the end of
+  # its rounding that buffers more: the value 0.005 higher and the limit
+  # 0.005 lower (the SRAM inputs' 0.5952 ns reads 0.60).
+  set margin [expr {1.0 - $::cap_margin / 100.0}]
+  foreach entry [check_listing capacitance] {
     lassign $entry pin limit value
-    lassign [split $pin /] inst_name mterm_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [[$inst getMaster] isPad]} {
+    if {$value + 0.005 <= ($limit - 0.005) * $margin} {
       continue
     }
-    set iterm [$inst findITerm $mterm_name]
-    if {$iterm ne "NULL" && [$iterm isOutputSignal] && $value > $limit * $margin} {
+    set iterm [listed_iterm $pin]
+    if {$iterm eq {} || [[[$iterm getInst] getMaster] isPad]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
       add_pin_buffer $iterm sg13g2_buf_8 1
       incr drivers
     }
   }
   set margin [expr {1.0 - $::slew_margin / 100.0}]
-  foreach entry [violators slew] {
+  foreach entry [check_listing slew] {
     lassign $entry pin limit value
-    lassign [split $pin /] inst_name mterm_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    if {$value + 0.005 <= ($limit - 0.005) * $margin} {
       continue
     }
-    set iterm [$inst findITerm $mterm_name]
-    if {$iterm ne "NULL" && [$iterm isInputSignal] && $value > $limit * $margin} {
+    set iterm [listed_iterm $pin]
+    if {$iterm eq {} || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      puts "ECO $::mode: SRAM pin $pin at $value against $limit buffered"
       add_pin_buffer $iterm sg13g2_buf_4 0
       incr sinks
     }
   }
-  puts "ECO func: $drivers driver pins and $sinks SRAM input pins buffered beside the pin"
+  puts "ECO $::mode: $drivers driver pins and $sinks SRAM input pins buffered beside the pin"
 }
 
 # REPAIR

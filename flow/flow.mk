@@ -36,43 +36,71 @@ FINAL_GDS = $(ECO_RESULTS)/omegna_acq.gds
 
 # ECO
 # The routed design of the variant is repaired once more on its extracted
-# parasitics: slew, capacitance and hold in func, then hold in scan_capture and
-# in scan_shift, each in a session of its own (flow/eco_repair.tcl) after an
-# extraction session of its own at both sign-off corners' RC
-# (flow/eco_extract.tcl). The nets
-# that changed are routed again around the others (flow/eco_route.tcl). The
-# result is the 5_route.odb of the variant NAME_eco, which the flow then
-# finishes. Each script ends on a line that says it is done, and a log
-# without it fails the target, since the flow's run target keeps no exit code.
+# parasitics in rounds. In each round, func, scan_capture and scan_shift are
+# repaired in that order, each in a session of its own (flow/eco_repair.tcl)
+# after an extraction session of its own at both sign-off corners' RC
+# (flow/eco_extract.tcl): slew, capacitance and hold in every mode, and pin
+# buffers at the SRAMs in func. The nets that changed are routed again around
+# the others (flow/eco_route.tcl). The routed result is then extracted again
+# and judged in every mode (flow/eco_check.tcl), since the router also moves
+# wires of nets that no repair changed; another round follows while any pin is
+# over its slew or capacitance limit or any slack is negative, up to
+# ECO_ROUNDS. What is still over after the last round is printed and left to
+# sign-off. The result is the 5_route.odb of the variant NAME_eco, which the
+# flow then finishes. Each script ends on a line that says it is done, and a
+# log without it fails the target, since the flow's run target keeps no exit
+# code.
 ECO_VARIANT = $(or $(FLOW_VARIANT),base)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/omegna_acq/$(ECO_VARIANT)
 ECO_MODES = func scan_capture scan_shift
-ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run ECO_NETS=$(ECO_RESULTS)/eco_nets.txt
+ECO_ROUNDS = 3
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_repair.tcl eco_route.tcl setup.tcl route.tcl layer_rc.tcl)
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_session.tcl eco_repair.tcl eco_check.tcl eco_route.tcl setup.tcl route.tcl layer_rc.tcl)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cd $(FLOW_RESULTS) && cp -p 1_* 2_* 3_* 4_* 5_1_* 5_2_* 5_3_* 5_route.sdc mem.json clock_period.txt $(ECO_RESULTS)/
-	: > $(ECO_RESULTS)/eco_nets.txt
 	input=$(FLOW_RESULTS)/5_route.odb; \
-	for mode in $(ECO_MODES); do \
-	  spefs="ECO_SPEF_SLOW=$(ECO_RESULTS)/5_4_eco_$${mode}_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/5_4_eco_$${mode}_fast.spef"; \
-	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$mode \
-	    ECO_IN=$$input $$spefs; \
-	  grep -q "^ECO EXTRACT DONE" $(ECO_LOGS)/5_4_eco_extract_$$mode.log || exit 1; \
-	  $(ECO_RUN) RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode \
-	    ECO_IN=$$input $$spefs ECO_OUT=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
-	  grep -q "^ECO REPAIR DONE $$mode" $(ECO_LOGS)/5_4_eco_$$mode.log || exit 1; \
-	  input=$(ECO_RESULTS)/5_4_eco_$$mode.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  nets=$(ECO_RESULTS)/eco_nets_r$$round.txt; : > $$nets; \
+	  for mode in $(ECO_MODES); do \
+	    stem=5_4_eco_r$${round}_$$mode; \
+	    spefs="ECO_SPEF_SLOW=$(ECO_RESULTS)/$${stem}_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/$${stem}_fast.spef"; \
+	    $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract ECO_IN=$$input $$spefs; \
+	    grep -q "^ECO EXTRACT DONE" $(ECO_LOGS)/$${stem}_extract.log || exit 1; \
+	    $(ECO_RUN) RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=$$stem ECO_MODE=$$mode \
+	      ECO_IN=$$input $$spefs ECO_OUT=$(ECO_RESULTS)/$$stem.odb ECO_NETS=$$nets; \
+	    grep -q "^ECO REPAIR DONE $$mode" $(ECO_LOGS)/$$stem.log || exit 1; \
+	    input=$(ECO_RESULTS)/$$stem.odb; \
+	  done; \
+	  stem=5_5_eco_r$${round}_route; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=$$stem ECO_IN=$$input \
+	    ECO_OUT=$(ECO_RESULTS)/$$stem.odb ECO_NETS=$$nets; \
+	  grep -q "^ECO ROUTE DONE" $(ECO_LOGS)/$$stem.log || exit 1; \
+	  input=$(ECO_RESULTS)/$$stem.odb; \
+	  stem=5_6_eco_r$${round}_check; \
+	  spefs="ECO_SPEF_SLOW=$(ECO_RESULTS)/$${stem}_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/$${stem}_fast.spef"; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract ECO_IN=$$input $$spefs; \
+	  grep -q "^ECO EXTRACT DONE" $(ECO_LOGS)/$${stem}_extract.log || exit 1; \
+	  over=0; \
+	  for mode in $(ECO_MODES); do \
+	    $(ECO_RUN) RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=$${stem}_$$mode ECO_MODE=$$mode \
+	      ECO_IN=$$input $$spefs; \
+	    grep -q "^ECO CHECK DONE $$mode" $(ECO_LOGS)/$${stem}_$$mode.log || exit 1; \
+	    count=$$(sed -n "s/^ECO CHECK $$mode \([0-9]*\)$$/\1/p" $(ECO_LOGS)/$${stem}_$$mode.log); \
+	    test -n "$$count" || exit 1; \
+	    echo "ECO round $$round, $$mode: $$count over"; \
+	    over=$$((over + count)); \
+	  done; \
+	  test $$over -eq 0 && break; \
+	  test $$round -lt $(ECO_ROUNDS) || { echo "ECO: $$over still over after $(ECO_ROUNDS) rounds, left to sign-off"; \
+	    grep -h "^ECO CHECK over" $(ECO_LOGS)/$${stem}_*.log; }; \
 	done; \
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_IN=$$input \
-	  ECO_OUT=$(ECO_RESULTS)/5_5_eco_route.odb
-	grep -q "^ECO ROUTE DONE" $(ECO_LOGS)/5_5_eco_route.log
-	cp -p $(ECO_RESULTS)/5_5_eco_route.odb $@
+	cp -p $$input $@
 
 gds:
 	$(ORFS) route
