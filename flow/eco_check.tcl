@@ -1,10 +1,11 @@
 # ECO CHECK
 # One mode's slew and capacitance after an ECO route, on parasitics extracted
-# from the routed wires at both sign-off corners' RC. The router of the ECO
-# route may move wires of nets that no repair changed (in the second closure
-# run of run 08 a hold delay cell's net to a snapshot SRAM data pin grew from
-# 0.04 to 0.07 pF and its slew from 0.42 to 0.62 ns against 0.595), so the
-# stage judges its own result and another round of repair follows while any
+# from the routed wires at both sign-off corners' RC. The wires that the ECO
+# route lays add coupling to nets that no repair changed (in the second
+# closure run of run 08 a hold delay cell's net to a snapshot SRAM data pin
+# kept its 391 um of wire, but its capacitance grew from 0.04 to 0.07 pF and
+# its slew from 0.42 to 0.62 ns against 0.595), so the stage judges its own
+# result and another round of repair follows while any
 # pin is over its limit or any setup or hold slack is negative. Pins of pad
 # cells face the board and are left out, as the repair leaves them. Prints ECO CHECK <mode> <count>, then
 # ECO CHECK DONE <mode>. Environment: as flow/eco_session.tcl.

@@ -42,8 +42,8 @@ FINAL_GDS = $(ECO_RESULTS)/omegna_acq.gds
 # (flow/eco_extract.tcl): slew, capacitance and hold in every mode, and pin
 # buffers at the SRAMs in func. The nets that changed are routed again around
 # the others (flow/eco_route.tcl). The routed result is then extracted again
-# and judged in every mode (flow/eco_check.tcl), since the router also moves
-# wires of nets that no repair changed; another round follows while any pin is
+# and judged in every mode (flow/eco_check.tcl), since the new wires add
+# coupling to nets that no repair changed; another round follows while any pin is
 # over its slew or capacitance limit or any slack is negative, up to
 # ECO_ROUNDS. What is still over after the last round is printed and left to
 # sign-off. The result is the 5_route.odb of the variant NAME_eco, which the
