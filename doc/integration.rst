@@ -7,9 +7,12 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-The chip is not signed off. Figures marked closure run come from the second
-closure run of commit 9254994, recorded in the run record Psum channel
-region, ECO at the sign-off RC, closure run.
+Figures marked closure run come from the third closure run, of commit
+f0b2487, recorded in the run record ECO in rounds, third closure run. Its
+sign-off verdict is SIGNOFF OPEN: every check passed except the top-layer
+check, which counts the TopMetal2 bond pads of the signal ports as wires and
+is held open as a fault of the sign-off tool. The chip is therefore not
+signed off, since only SIGNOFF PASS counts.
 
 
 Supplies

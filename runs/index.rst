@@ -119,3 +119,23 @@ Area is standard-cell area without fillers.
      - 0
      - 588,782
      - Sign-off FAIL: one SRAM pin over slew (0.622 against 0.595 ns) and a stale pending row; every own script passes
+   * - :doc:`09 <09_eco_rounds_and_closure>` closure 3
+     - f0b2487, clean checkout
+     - GDS, ECO, sign-off, hand-off
+     - +1.077 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 589,190
+     - Sign-off OPEN with only the bond-pad tool row; ECO in rounds with a check after each route; every own script passes
+   * - :doc:`10 <10_release_1_0>` release
+     - 5c2915a, closure 3 build
+     - Release sign-off run
+     - +1.077 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 589,190
+     - Release 1.0, tagged v1.0; release run FAIL on the bond-pad tool row only, record within tolerance

@@ -10,40 +10,38 @@ with six SRAMs in a QFN-64 pad ring, and is implemented as one flat level.
 
 ![Routed layout](doc/omegna_acq_routed.png)
 
-The picture is the routed GDS of run 08's second closure run (commit
-9254994), with the seal ring and fill: snapshot SRAMs on the north edge, psum
-SRAMs on the east with their port logic in the channel between them, grid
-SRAMs on the south, the logic between them and the QFN-64 pad ring with bond
-pads.
+The picture is the routed GDS of the third closure run (commit f0b2487),
+with the seal ring and fill: snapshot SRAMs on the north edge, psum SRAMs on
+the east with their port logic in the channel between them, grid SRAMs on the
+south, the logic between them and the QFN-64 pad ring with bond pads.
 
 ## Targets and measured figures
 
 The design is **not signed off**. The closure run is one `make signoff` on a
-clean checkout of commit 9254994, with an empty build folder and the default
-variant (runs/08_psum_channel_and_closure.rst). It gave **SIGNOFF FAIL**: one
-SRAM input over slew at slow (snapshot SRAM 1 A_DIN[19], 0.622 ns against
-0.595 ns), and the pending row for capacitance, which no longer failed and has
-since been removed. The routing row is a tool row. Every other check of the
-sign-off tool and every own script passed. The figures below are that run's
-unless a row says otherwise; runs/signoff.csv is recorded from it.
+clean checkout of commit f0b2487, with an empty build folder and the default
+variant (run record *ECO in rounds, third closure run*, in runs/). It gave
+**SIGNOFF OPEN**: 28 checks passed, and the only open item is the top-layer
+row of the routing check, a tool row (see Open). Every own script passed. The
+figures below are that run's unless a row says otherwise; runs/signoff.csv is
+recorded from it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func | 10 ns at slow, 5% OCV, 300 ps | met at every corner, +1.079 ns slow, +3.131 typ, +3.678 fast | sign-off |
-| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.852 ns / +1.079 ns at slow | sign-off |
-| Hold, every mode | slow and fast | met everywhere, worst +0.054 ns (scan modes, fast); func +0.092 ns fast, +0.333 ns slow | sign-off |
+| Setup, func | 10 ns at slow, 5% OCV, 300 ps | met at every corner, +1.077 ns slow, +3.131 typ, +3.678 fast | sign-off |
+| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.852 ns / +1.077 ns at slow | sign-off |
+| Hold, every mode | slow and fast | met everywhere, worst +0.054 ns (scan modes, fast); func +0.092 ns fast, +0.335 ns slow | sign-off |
 | Insertion, func / scan | at most 3.5 ns | 2.930 ns / 3.038 ns at slow (1.274 / 1.355 ns fast) | own script |
 | Skew, func / scan | at most 0.6 ns | 0.271 ns / 0.544 ns at slow (0.124 / 0.229 ns fast) | own script |
 | Clock trunk | TopMetal1 spine, Metal5 leg, repeaters (R11) | spine on TopMetal1 (914.76 um), leg on Metal5, three repeaters | sign-off and layers script |
-| Slew, capacitance, fanout | Liberty and SDC limits | **open**: 1 pin over slew at slow (snap1 A_DIN[19] 0.622 ns against 0.595 ns); capacitance and fanout met; every psum miss of run 07 gone | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in every mode at every corner (28 of 28 items) | sign-off |
 | Hold buffers | under 8% of cell area | 0.42% | own script |
-| Utilization | 53% routed | 52.77% | own script |
+| Utilization | 53% routed | 52.78% | own script |
 | Die | 2,590 um square (locked goal) | 2,590 um, core 1,850 um | sign-off goals |
 | Static IR drop | 3% per rail | 0.15% (1.79 mV), pads as sources | sign-off |
 | Power, workload | | 7.76 mW (3.92 mW clock) | sign-off |
-| Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas; top-layer row open as a tool row (bond pads are TopMetal2) | sign-off, layers script |
-| LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules (extra rules: see Open) | sign-off |
-| Cells | about 30,000 | 34,356 at synthesis (26,743 without buffers), 32,763 placed | sign-off |
+| Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas, no signal wire above Metal5; top-layer row open as a tool row (bond pads are TopMetal2) | sign-off, layers script |
+| LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules; extra rules: see Open | sign-off |
+| Cells | about 30,000 | 34,356 at synthesis (26,743 without buffers), 32,785 placed | sign-off |
 | LANES | 24 to 32 | 32 | specification, Size and LANES |
 | Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | sign-off bench |
 | Bench, coverage, mutants | pass, 90%, bars | 12 runs pass, 99.3% lines and 98.3% branches, mutants 100% and 95% of control | sign-off |
@@ -74,6 +72,9 @@ Closed:
   ECO stage that extracts at each sign-off corner's RC, seal ring and fill.
 - Timing: setup and hold met in every mode at every corner; insertion and
   skew within their limits in every mode at both corners.
+- Slew, capacitance and fanout met in every mode at both corners. The ECO
+  stage runs in rounds and judges each route on a fresh extraction at the
+  sign-off RC in every mode (flow/eco_check.tcl).
 - DRC, LVS, antennas, IR drop, power, equivalence, gate-level runs, coverage,
   mutants and the layout checks of the sign-off tool pass in the closure run.
 - The project's own scripts: utilization, insertion and skew, clock slew,
@@ -82,23 +83,25 @@ Closed:
   bad input.
 - Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
   doc/sram_clock_table.rst are generated from the closure layout.
+- Release 1.0: commit 5c2915a, tagged v1.0 (run record *Release 1.0*). Its
+  release run (`signoff run --release`) passed every check but the top-layer
+  tool row, which a release run fails since nothing may be open there, so the
+  release is made with that row listed and is not signed off.
 
 Open:
 
-- Slew at one SRAM input at slow (snapshot SRAM 1 A_DIN[19], 0.622 ns
-  against 0.595 ns), driven by a hold delay cell 365 um from the pin. The ECO
-  stage did not report it over its limit and did not touch the net; its pin
-  buffers consider only pins already over the limit, so their margin never
-  applies. Listed in signoff/pending; the next closure run needs the fix.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
-  Metal5, and scripts/layers_pins.tcl checks the layers in its place.
-- The kit's extra DRC rules (and the fill rules on the whole die) were started
-  once with `signoff run signoff/omegna_acq_extra_drc.toml --only drc` on the
-  layout of the first closure run (commit ed16bc8); it had not ended when this
-  README was written, and it has not been run on the final layout.
-- Release 1.0 (`signoff run --release` and its record) is not made, since the
-  design is not signed off.
+  Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
+  spine), and scripts/layers_pins.tcl checks the layers in its place. Tried
+  again with signoff 1.6d, with the same result. Because of this row the
+  verdict is SIGNOFF OPEN, not PASS, and the design is not signed off.
+- The kit's extra DRC rules (and the fill rules on the whole die), which
+  sign-off leaves out at this size, are run once on the closure layout with
+  `signoff run signoff/omegna_acq_extra_drc.toml --only drc`. Four of its six
+  rule groups ended with their reports written; the two others (the well and
+  latch-up groups) had run 80 minutes without ending when this README was
+  written, so the run has no verdict yet.
 
 ## Hand-off
 
@@ -141,7 +144,7 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 | `make cases` | Regenerates tests/cases from the model |
 | `make formal` | The proofs behind design review M1 |
 | `make place` | Synthesis, floorplan, power grid, placement |
-| `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco) |
+| `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco), in rounds until its check after the route counts nothing over, at most three |
 | `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
 | `make handoff` | The hand-off views, from the finished layout |
 | `make routed-png` | Draws doc/omegna_acq_routed.png from a routed GDS |
