@@ -542,7 +542,6 @@ What sign-off did not run
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
   routed signal rises above Metal5.
 
-Run 07 also leaves two electrical items open at the slow corner: slew at 14
-psum SRAM write data and bit-mask pins, and capacitance at 3 pins of the psum
-port logic. They are inside the core and do not change the board budgets
-above.
+The electrical items that run 07 left open at the psum SRAM pins (slew and
+capacitance at the slow corner) are met in the closure run, in every mode at
+both corners.
