@@ -532,11 +532,14 @@ What sign-off did not run
 -------------------------
 
 - The kit's extra DRC rules on the whole die. Sign-off runs the kit's deck
-  with its density rules but leaves the extra rules out at this size, because
-  they run for more than an hour on this die. A configuration that runs them
-  once on the final layout exists, but they have not been run on the whole
-  die and remain open. The fill rules among them were run on two clips only
-  (run 06).
+  with its density rules but leaves the extra rules out at this size. They
+  were run once on a rebuild of the closure layout (run record Repeat closure
+  run and the kit's extra DRC rules): the fill density on the whole die and
+  all but two groups of the extra rules ended with no counted marker, while
+  the latch-up group LU.c and the group of the remaining extra rules (well,
+  implant, active and gate fill, seal ring, pad and device rules) had not
+  ended after 3 h 23 min. The extra rules therefore have no verdict and
+  remain open.
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no

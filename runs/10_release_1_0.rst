@@ -28,9 +28,11 @@ tool row (the 36 signal ports sit on the kit's TopMetal2 bond pads, while no
 signal wire is above Metal5), and the release goes on with it listed. The
 design is therefore released but not signed off.
 
-The extra DRC rules, which the release run leaves out at this size, were run
-once on the same layout from signoff/omegna_acq_extra_drc.toml (see the run
-record ECO in rounds, third closure run).
+The extra DRC rules, which the release run leaves out at this size, did not
+end on this build before its machine was lost. They were run on a rebuild of
+the same layout from a clean checkout, which repeated every recorded figure,
+from signoff/omegna_acq_extra_drc.toml (run record Repeat closure run and the
+kit's extra DRC rules).
 
 Contents
 --------

@@ -139,3 +139,13 @@ Area is standard-cell area without fillers.
      - 0
      - 589,190
      - Release 1.0, tagged v1.0; release run FAIL on the bond-pad tool row only, record within tolerance
+   * - :doc:`11 <11_repeat_and_extra_drc>` repeat
+     - fba5547, clean checkout
+     - GDS, sign-off, hand-off, extra DRC
+     - +1.077 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 589,190
+     - Repeat of closure 3: runs/signoff.csv the same byte for byte; extra DRC rules: eight of ten parts without counted marker, two not ended

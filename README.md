@@ -23,7 +23,10 @@ variant (run record *ECO in rounds, third closure run*, in runs/). It gave
 **SIGNOFF OPEN**: 28 checks passed, and the only open item is the top-layer
 row of the routing check, a tool row (see Open). Every own script passed. The
 figures below are that run's unless a row says otherwise; runs/signoff.csv is
-recorded from it.
+recorded from it. A second clean checkout, of commit fba5547, ran the steps of
+`make signoff` (`make gds`, `signoff-run`, `own-checks`)
+(run record *Repeat closure run and the kit's extra DRC rules*), gave the same
+verdict and recorded the same runs/signoff.csv byte for byte.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -96,12 +99,14 @@ Open:
   spine), and scripts/layers_pins.tcl checks the layers in its place. Tried
   again with signoff 1.6d, with the same result. Because of this row the
   verdict is SIGNOFF OPEN, not PASS, and the design is not signed off.
-- The kit's extra DRC rules (and the fill rules on the whole die), which
-  sign-off leaves out at this size, are run once on the closure layout with
-  `signoff run signoff/omegna_acq_extra_drc.toml --only drc`. Four of its six
-  rule groups ended with their reports written; the two others (the well and
-  latch-up groups) had run 80 minutes without ending when this README was
-  written, so the run has no verdict yet.
+- The kit's extra DRC rules, which sign-off leaves out at this size, have no
+  verdict yet (run record *Repeat closure run and the kit's extra DRC rules*).
+  `signoff run signoff/omegna_acq_extra_drc.toml --only drc` ran on a
+  clean-checkout rebuild of the closure layout (commit fba5547), which
+  repeated runs/signoff.csv byte for byte. Eight of its ten parts ended with
+  no counted marker, among them the whole-die fill density and three of the
+  four latch-up groups; the latch-up group LU.c and the group of the remaining
+  extra rules had run 3 h 23 min without ending when this README was written.
 
 ## Hand-off
 
