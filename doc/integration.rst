@@ -535,10 +535,10 @@ What sign-off did not run
   with its density rules but leaves the extra rules out at this size. They
   were run once on a rebuild of the closure layout (run record Repeat closure
   run and the kit's extra DRC rules): the fill density on the whole die and
-  all but two groups of the extra rules ended with no counted marker, while
-  the latch-up group LU.c and the group of the remaining extra rules (well,
+  all but one group of the extra rules, the latch-up rules among them, ended
+  with no counted marker, while the group of the remaining extra rules (well,
   implant, active and gate fill, seal ring, pad and device rules) had not
-  ended after 3 h 23 min. The extra rules therefore have no verdict and
+  ended after 4 h 24 min. The extra rules therefore have no verdict and
   remain open.
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as

@@ -48,11 +48,12 @@ time-out on a die of this size is three hours. The tool cuts the extra deck
 into six groups and runs the main deck in three parts and the density deck,
 four at a time.
 
-Eight of the ten parts ended and wrote their reports. The tool judges the
+Nine of the ten parts ended and wrote their reports. The tool judges the
 reports only once every part has ended, so the counts below were read here
 from those reports (drc/*.lyrdb in the run's folder), and the times from the
 kit's logs::
 
+    extra4 (LU.c, LU.c1)                  15172 s    0 markers
     extra1 (LU.a)                          1422 s    0 markers
     extra2 (LU.d)                          1167 s    0 markers
     extra3 (LU.d1)                          971 s    0 markers
@@ -61,14 +62,16 @@ kit's logs::
     back (main deck)                                 883 Pad.fR markers
     density (fill density, whole die)                0 markers
 
+LU.c took 4 h 13 min, past the three-hour time-out that the tool sets
+without the doubled patience.
+
 The main deck's back-end part found 883 Pad.fR markers (521 Pad.fR_M2, 106
 Pad.fR_TM2 and 64 each on Metal3, Metal4, Metal5 and TopMetal1), where the
 kit's bond pad meets its I/O cell; the tool notes these and does not count
 them, as in every sign-off run.
 
-Two parts had not ended when this record was written, at 01:07 after their
-start at 21:44 (3 h 23 min of one core each): extra4, the latch-up rules
-LU.c and LU.c1, and extra0, the remaining extra rules (well, implant,
-active and gate fill, seal ring, pad and device rules). With no verdict
-from them, the extra-rules DRC has no verdict and stays open; it is not
-counted as passed.
+One part had not ended when this record was written, at 02:08 after its
+start at 21:44 (4 h 24 min of one core): extra0, the remaining extra rules
+(well, implant, active and gate fill, seal ring, pad and device rules). With
+no verdict from it, the extra-rules DRC has no verdict and stays open; it is
+not counted as passed.

@@ -103,10 +103,11 @@ Open:
   verdict yet (run record *Repeat closure run and the kit's extra DRC rules*).
   `signoff run signoff/omegna_acq_extra_drc.toml --only drc` ran on a
   clean-checkout rebuild of the closure layout (commit fba5547), which
-  repeated runs/signoff.csv byte for byte. Eight of its ten parts ended with
-  no counted marker, among them the whole-die fill density and three of the
-  four latch-up groups; the latch-up group LU.c and the group of the remaining
-  extra rules had run 3 h 23 min without ending when this README was written.
+  repeated runs/signoff.csv byte for byte. Nine of its ten parts ended with
+  no counted marker, among them the whole-die fill density and all four
+  latch-up groups (LU.c alone took 4 h 13 min); the group of the remaining
+  extra rules (well, implant, active and gate fill, seal ring, pad and device
+  rules) had run 4 h 24 min without ending when this README was written.
 
 ## Hand-off
 
