@@ -48,11 +48,23 @@ time-out on a die of this size is three hours. The tool cuts the extra deck
 into six groups and runs the main deck in three parts and the density deck,
 four at a time.
 
-Nine of the ten parts ended and wrote their reports. The tool judges the
-reports only once every part has ended, so the counts below were read here
-from those reports (drc/*.lyrdb in the run's folder), and the times from the
-kit's logs::
+The run's lines::
 
+    PASS  drc          3 of 3 items passed, 16913 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, ..., sg13g2_IOPadVss (the kit's)
+            note: not counted: 883 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF PARTIAL omegna_acq (not signed off): 1 passed; not run: ...
+
+Its items: 0 shapes of the database missing from the GDS, 0 cells differing
+between the GDS and the database, and "ran 863 KLayout rules, density" with
+drc_violations 0. The extra rules are therefore met on the whole die, with
+no marker to list as a miss; the fill rules (active, gate and metal fill)
+and the density rules are judged on the whole die, not on two clips.
+
+The parts, with the times of the kit's logs and the markers of their
+reports (drc/*.lyrdb in the run's folder)::
+
+    extra0 (remaining extra rules)        15858 s    0 markers
     extra4 (LU.c, LU.c1)                  15172 s    0 markers
     extra1 (LU.a)                          1422 s    0 markers
     extra2 (LU.d)                          1167 s    0 markers
@@ -62,16 +74,12 @@ kit's logs::
     back (main deck)                                 883 Pad.fR markers
     density (fill density, whole die)                0 markers
 
-LU.c took 4 h 13 min, past the three-hour time-out that the tool sets
-without the doubled patience.
+extra0 holds the well, implant, active and gate fill, seal ring, pad and
+device rules. extra0 and LU.c took 4 h 24 min and 4 h 13 min, past the
+three-hour time-out that the tool sets without the doubled patience; the
+whole run took 4 h 42 min.
 
-The main deck's back-end part found 883 Pad.fR markers (521 Pad.fR_M2, 106
-Pad.fR_TM2 and 64 each on Metal3, Metal4, Metal5 and TopMetal1), where the
-kit's bond pad meets its I/O cell; the tool notes these and does not count
-them, as in every sign-off run.
-
-One part had not ended when this record was written, at 02:08 after its
-start at 21:44 (4 h 24 min of one core): extra0, the remaining extra rules
-(well, implant, active and gate fill, seal ring, pad and device rules). With
-no verdict from it, the extra-rules DRC has no verdict and stays open; it is
-not counted as passed.
+The 883 Pad.fR markers (521 Pad.fR_M2, 106 Pad.fR_TM2 and 64 each on
+Metal3, Metal4, Metal5 and TopMetal1) lie where the kit's bond pad meets its
+I/O cell; the tool notes them and does not count them, as in the sign-off
+run above.

@@ -148,4 +148,4 @@ Area is standard-cell area without fillers.
      - 0
      - 0
      - 589,190
-     - Repeat of closure 3: runs/signoff.csv the same byte for byte; extra DRC rules: nine of ten parts without counted marker, one not ended
+     - Repeat of closure 3: runs/signoff.csv the same byte for byte; extra DRC rules PASS, 863 rules, no marker, 4 h 42 min
