@@ -43,7 +43,7 @@ verdict and recorded the same runs/signoff.csv byte for byte.
 | Static IR drop | 3% per rail | 0.15% (1.79 mV), pads as sources | sign-off |
 | Power, workload | | 7.76 mW (3.92 mW clock) | sign-off |
 | Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas, no signal wire above Metal5; top-layer row open as a tool row (bond pads are TopMetal2) | sign-off, layers script |
-| LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules; the kit's extra rules, 863 rules with fill on the whole die, no marker (run 11, commit fba5547) | sign-off |
+| LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules; with the kit's extra rules too, 863 rules in all with fill on the whole die, no marker (run 11, commit fba5547) | sign-off |
 | Cells | about 30,000 | 34,356 at synthesis (26,743 without buffers), 32,785 placed | sign-off |
 | LANES | 24 to 32 | 32 | specification, Size and LANES |
 | Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | sign-off bench |
@@ -89,8 +89,8 @@ Closed:
 - The kit's extra DRC rules, which sign-off leaves out at this size: run once
   with `signoff run signoff/omegna_acq_extra_drc.toml --only drc` on a
   clean-checkout rebuild of the closure layout (commit fba5547), which
-  repeated runs/signoff.csv byte for byte. PASS, 863 rules with the fill and
-  density rules on the whole die, no marker counted; it took 4 h 42 min (run
+  repeated runs/signoff.csv byte for byte. PASS, 863 rules in all (main, extra
+  and density decks) with fill on the whole die, no marker counted; it took 4 h 42 min (run
   record *Repeat closure run and the kit's extra DRC rules*).
 - Release 1.0: commit 5c2915a, tagged v1.0 (run record *Release 1.0*). Its
   release run (`signoff run --release`) passed every check but the top-layer
