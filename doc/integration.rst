@@ -534,8 +534,9 @@ What sign-off did not run
 - The kit's extra DRC rules on the whole die. Sign-off leaves them out at
   this size, since two of their groups run for over four hours on this die.
   They were run once, on a rebuild of the closure layout (run record Repeat
-  closure run and the kit's extra DRC rules), and passed: 863 rules of the main, extra
-  and density decks, fill on the whole die, with no marker counted.
+  closure run and the kit's extra DRC rules), and passed: 863 rules of the
+  main, extra and density decks, fill on the whole die, with no marker
+  counted.
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
