@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/omegna_acq.toml
 
-.PHONY: all test model cases bench mutants xprop formal placed-png routed-png clean
+.PHONY: all test model cases bench mutants xprop power-checks formal placed-png routed-png clean
 
 all: test
 
@@ -23,6 +23,15 @@ mutants:
 
 xprop:
 	scripts/xprop_sim.sh
+
+# POWER
+# The power windows and gate activity of the workload run. The second step
+# shows the window check failing on a window moved out of the search.
+power-checks:
+	scripts/power_window.sh --duty build/owncheck/power_window/duty.rst
+	! scripts/power_window.sh --trace build/owncheck/power_window/run.log \
+	  --search tests/power/moved_search.toml > build/owncheck/power_window/moved.log
+	grep -q "^POWER WINDOW FAIL: search window .* is not inside" build/owncheck/power_window/moved.log
 
 # The proofs behind design review M1 (SymbiYosys with z3).
 formal:
@@ -61,7 +70,7 @@ routed-png:
 	PNG_OUT=doc/omegna_acq_routed.png klayout -zz -r flow/layout_picture.py
 
 # CI ENTRY
-test: model mutants xprop ci-place early check-floorplan test-flow-checks
+test: model mutants xprop power-checks ci-place early check-floorplan test-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff

@@ -12,7 +12,9 @@ f0b2487, recorded in the run record ECO in rounds, third closure run. Its
 sign-off verdict is SIGNOFF OPEN: every check passed except the top-layer
 check, which counts the TopMetal2 bond pads of the signal ports as wires and
 is held open as a fault of the sign-off tool. The chip is therefore not
-signed off, since only SIGNOFF PASS counts.
+signed off, since only SIGNOFF PASS counts. The power figures come from run
+record Power over the search, release 1.0 layout, on the same layout rebuilt
+from a clean checkout.
 
 
 Supplies
@@ -466,28 +468,42 @@ multicycles rely on this strobe:
 Power and IR drop
 -----------------
 
-Power is taken with the activity of the testbench's sustained workload, a full
-search at 32 lanes and a dwell of four intervals. IR drop is the static drop
-at that power, with the 16 core supply pads as the only sources.
+Power comes from the testbench's workload run on the final netlist with
+extracted parasitics at the typical corner: a full search at 32 lanes and a
+dwell of four intervals. The busy figure is the power of the sustained search,
+from the edge that accepts START to the rise of ``status_irq``. The idle
+figure is taken over the engine's idle stretch of the same run before START,
+while the front end captures the snapshot and the host writes the registers
+(specification, Power). IR drop is the static drop at the busy power, with
+the 16 core supply pads as the only sources.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (closure run)
-     - Value
+   * - Figure (release 1.0 layout)
+     - Search (busy)
+     - Idle
      - Limit
-   * - Power at the workload
-     - 7.76 mW
+   * - Window of the workload run
+     - 323,525 to 993,015 ns
+     - 315 to 323,525 ns
      -
-   * - Of which clock
-     - 3.92 mW
+   * - Core power
+     - 51.85 mW
+     - 5.90 mW
      -
-   * - Equivalent current at 1.2 V
-     - about 6.5 mA
+   * - Supply current at 1.2 V
+     - 43.2 mA
+     - 4.9 mA
      -
    * - Static IR drop, worse rail
-     - 1.79 mV (0.15%)
+     - 4.69 mV (0.39%)
+     - 1.69 mV (0.14%)
      - 36 mV (3%)
+
+The supplies and the board's decoupling should be sized for the busy current.
+Averaged over the whole workload run, which is mostly SPI traffic with the
+engine idle, the power is 7.76 mW, the figure that release 1.0 gave.
 
 No run reports the power that the pad ring draws from IOVDD into the 10 pF
 loads.

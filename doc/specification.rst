@@ -731,6 +731,11 @@ over the core area:
 - 16 pads of 80 um a side in slots of 121.9 um on the 1,950 um between the
   corner cells.
 
+Package pins are numbered as usual for a QFN seen from the top: pin 1 at the
+north end of the west side, counting counterclockwise, 16 pins a side. The
+pad on each slot bonds to the pin opposite it, so the pad order round the die
+is the pin order.
+
 The snapshot SRAMs sit flush with the north core edge (orientation N, pins
 facing south) east of the ADC corner, with the replay capture registers below
 their DOUT pins. The psum SRAMs sit on the east edge with their pins facing
@@ -753,6 +758,40 @@ full one and push the port logic round psum0.
 Each scan output gate (an AND with test_mode) stands at the core edge in front
 of its pad. Its output is constant in functional mode, so it gets no repair
 there, and the long wire is the chain end's, which is live in every mode.
+
+Power
+-----
+
+The workload power is the power of the sustained search, from the core_clk
+edge that accepts START to the rise of ``status_irq`` on SEARCH_DONE. Loading
+a snapshot and reading the grid over SPI leave the engine idle, and the idle
+power is given beside it, over the longest stretch of the same run in which
+the engine clock gate stays closed. Both come from the testbench's workload run
+on the final netlist with extracted parasitics at the typical corner. The power
+grid is sized for the workload power.
+
+The bench prints no times, so the two windows are derived from the same run
+on the RTL by scripts/power_window.sh, which fails when a configured window
+is not inside the stretch it stands for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+     - core_clk cycles
+   * - Search (workload power)
+     - 323,525 ns, START accepted
+     - 993,015 ns, ``status_irq`` rises
+     - 66,949
+   * - Idle
+     - 315 ns, engine gate closed after reset
+     - 323,525 ns, START accepted
+     - 32,321
+
+The search window is 5 cycles shorter than the search time that the bench
+reports, which counts from the last SCLK edge of the START write.
 
 Power grid
 ----------

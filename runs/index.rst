@@ -149,3 +149,13 @@ Area is standard-cell area without fillers.
      - 0
      - 589,190
      - Repeat of closure 3: runs/signoff.csv the same byte for byte; extra DRC rules PASS, 863 rules, no marker, 4 h 42 min
+   * - :doc:`12 <12_power_at_search>` power windows
+     - fba5547 layout, new windows
+     - Sign-off (power and IR over the search and idle windows)
+     - +1.077 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 589,190
+     - Release 1.0 layout: 51.85 mW over the search, 5.90 mW idle, IR 0.39%; the tree is 922 sg13g2_buf_16

@@ -11,7 +11,7 @@ omegna_acq,hold_slack_ns,0.054471
 omegna_acq,max_delays_ns,30
 omegna_acq,multicycles,3
 omegna_acq,period_ns,10
-omegna_acq,power_mw,7.7646
+omegna_acq,power_mw,51.8481
 omegna_acq,search_cost,1.02164
 omegna_acq,setup_slack_ns,1.0772
 omegna_acq,synth_cells,34356

@@ -28,7 +28,8 @@ foreach input [list $odb_file $design_file $interface_file $specification_file $
 # PLAN
 # The flow's pad order is the project's copy of the pinout. Package pins are
 # numbered counterclockwise seen from the top, from pin 1 at the north end of
-# the west side, so the east and north sides count against their listing.
+# the west side (specification, Floorplan), so the east and north sides count
+# against their listing.
 source $root/flow/setup.tcl
 set sides {west south east north}
 set plan_pins {}

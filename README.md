@@ -28,6 +28,14 @@ recorded from it. A second clean checkout, of commit fba5547, ran the steps of
 (run record *Repeat closure run and the kit's extra DRC rules*), gave the same
 verdict and recorded the same runs/signoff.csv byte for byte.
 
+The power and IR rows come from run 12 (*Power over the search, release 1.0
+layout*): the same fba5547 layout, judged again with the power window set to
+the search, from the accepted START to SEARCH_DONE (specification, Power),
+and once more over the idle stretch before START. That run, SIGNOFF OPEN with
+only the top-layer tool row, recorded runs/signoff.csv; only its power figure
+changed. Release 1.0 had given 7.76 mW, the average over the whole workload
+run, which is mostly SPI traffic with the engine idle.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup, func | 10 ns at slow, 5% OCV, 300 ps | met at every corner, +1.077 ns slow, +3.131 typ, +3.678 fast | sign-off |
@@ -40,8 +48,9 @@ verdict and recorded the same runs/signoff.csv byte for byte.
 | Hold buffers | under 8% of cell area | 0.42% | own script |
 | Utilization | 53% routed | 52.78% | own script |
 | Die | 2,590 um square (locked goal) | 2,590 um, core 1,850 um | sign-off goals |
-| Static IR drop | 3% per rail | 0.15% (1.79 mV), pads as sources | sign-off |
-| Power, workload | | 7.76 mW (3.92 mW clock) | sign-off |
+| Static IR drop | 3% per rail, at the search power | 0.39% (4.69 mV), pads as sources, release 1.0 layout (run 12) | sign-off |
+| Power over the search (workload) | release 1.1 goal: at most 44.07 mW, 15% below release 1.0 | 51.85 mW (19.54 mW clock), 43.2 mA at 1.2 V, release 1.0 layout (run 12) | sign-off, search window |
+| Power, idle | | 5.90 mW, 4.9 mA, release 1.0 layout (run 12) | sign-off, idle window |
 | Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas, no signal wire above Metal5; top-layer row open as a tool row (bond pads are TopMetal2) | sign-off, layers script |
 | LVS, DRC | clean | LVS clean; DRC no marker with the kit deck and density rules; with the kit's extra rules too, 863 rules in all with fill on the whole die, no marker (run 11, commit fba5547) | sign-off |
 | Cells | about 30,000 | 34,356 at synthesis (26,743 without buffers), 32,785 placed | sign-off |
@@ -99,6 +108,10 @@ Closed:
 
 Open:
 
+- Power recovery for release 1.1 (goal: at most 44.07 mW over the search
+  window, 15% below release 1.0). The power windows, the power table and the
+  load duty of every register bank are in run 12; the goal stands in
+  signoff/pending until a layout meets it.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
   Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
@@ -143,9 +156,10 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model self-test and case check, bench with mutants, flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
+| `make test` | The CI test: model self-test and case check, bench with mutants, four-state run, power checks, flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
 | `make cases` | Regenerates tests/cases from the model |
 | `make formal` | The proofs behind design review M1 |
+| `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate (scripts/power_window.sh) |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco), in rounds until its check after the route counts nothing over, at most three |
 | `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
