@@ -25,13 +25,15 @@ xprop:
 	scripts/xprop_sim.sh
 
 # POWER
-# The power windows and gate activity of the workload run. The second step
-# shows the window check failing on a window moved out of the search.
+# The power windows and gate activity of the workload run, and the gated RTL
+# against the same RTL with its gates held open. The second step shows the
+# window check failing on a window moved out of the search.
 power-checks:
 	scripts/power_window.sh --duty build/owncheck/power_window/duty.rst
 	! scripts/power_window.sh --trace build/owncheck/power_window/run.log \
 	  --search tests/power/moved_search.toml > build/owncheck/power_window/moved.log
 	grep -q "^POWER WINDOW FAIL: search window .* is not inside" build/owncheck/power_window/moved.log
+	scripts/gating_compare.sh
 
 # The proofs behind design review M1 (SymbiYosys with z3).
 formal:

@@ -159,3 +159,132 @@ the design as it stands is kept in the README with its commit.
        z3): the unit counterexample, equivalence of the original and the
        mutant by k-induction under that interval spacing, and the spacing
        proved on ``replay`` with free inputs
+
+
+Clock gating review
+-------------------
+
+The clock gating plan (specification, Clock gating) was reviewed once before
+its RTL, from the requirements, the specification and the plan alone. The
+review asked about enable timing at gates early in the tree, the first cycle
+after each reset and after an engine restart, scan capture and the
+bin-to-grid bound. Its findings, G1 to G14, are below with the change they
+led to and the test or run that covers each. Where that run has not been
+made yet, the last column says so, and the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gave no budget for a gate's enable. A gate high in the tree
+       sees its clock up to 1.5 ns before the flops that launch its enable,
+       and cascaded gates need hold at the fast corner too.
+     - High
+     - Each enable is a function of registers on the gate's input clock,
+       checked for setup and hold at the gate's clock pin in every mode at
+       both corners. The new gates sit at their sinks, near the leaves.
+     - Sign-off slack check (gating checks included) and
+       scripts/clock_checks.tcl, which lists each gate's worst setup and hold
+       slack in every mode at both corners; not yet run on a routed layout
+   * - G2
+     - Flat synthesis can merge gates with equal inputs.
+     - Medium
+     - Every sg13g2_slgcp_1 is kept in synthesis, and each dump gate takes
+       its own group's load strobe, a kept register.
+     - Gate count in the netlist (scripts/power_window.sh lists every gate it
+       sees; the gate bounds name each) and the sign-off equivalence check
+   * - G3
+     - The lane-0 dump registers sit near the psum port logic, so the
+       group-0 gate has spread sinks.
+     - Medium
+     - None beyond placing the gate at the centre of its sinks; the skew
+       limit applies to its flops as to all others.
+     - Own insertion and skew script at both corners in every mode; not yet
+       run on a routed layout
+   * - G4
+     - "No gated register needs an edge to leave reset" holds only for
+       asynchronous resets, and a simulation whose registers start at 0 sees
+       no reset edge at all.
+     - High
+     - Every gated register has an asynchronous reset, and every new gate is
+       also open while its bank's reset is asserted. The first bench run of
+       the gated RTL failed on exactly this (configuration registers read 0
+       after reset) before the reset term was added.
+     - Bench runs ``spi`` and ``resets`` (reset values, engine soft reset)
+       and the four-state run
+   * - G5
+     - No synchronizer, handshake register or crossing toggle may sit behind
+       a gate.
+     - High
+     - The lock-time handshake, the buffer toggles and every ``sync_2ff``
+       and ``reset_sync`` stay on their ungated clocks.
+     - Sign-off crossings check on the netlist; bench runs ``lock`` and
+       ``buffers``
+   * - G6
+     - The engine gate must be open at the start edge and through the
+       drain of the last interval and each grid read.
+     - High
+     - Unchanged from release 1.0: the enable holds busy, a start, a pending
+       grid read and the restart window.
+     - Bench runs ``workload``, ``lastpass`` and ``decim`` (full grids
+       against the model)
+   * - G7
+     - The rule "clocked whenever a register would change" fits the exact
+       banks (configuration, records, peak table, dump, verification) but
+       not the FFT delay lines, which rest on their valid lines.
+     - Medium
+     - The rules now say which banks rest on valid lines, and drop the
+       clause about reads.
+     - Bench runs against the model; scripts/gating_compare.sh runs the
+       bench with every new gate held open and compares the chip's outputs
+       cycle by cycle with the gated run
+   * - G8
+     - The FFT delay-line gates keep the six-cycle bound only if a line keeps
+       shifting until its last valid entry has left.
+     - Medium
+     - The enable holds while any entry of the line is valid.
+     - The six-cycle assertions in ``grid_accum``, on in every bench run
+   * - G9
+     - The peak-table gate must take the registered flag, and allow
+       insertions on consecutive cycles.
+     - Medium
+     - The enable is the registered flag or the clear, so each offered cell
+       loads at the next edge.
+     - Bench runs with full peak lists against the model
+   * - G10
+     - A pulse register set as its gate closes would stay high.
+     - Medium
+     - The verification enable holds while any of its pulses is high; the
+       start pulse stays on core_clk.
+     - Bench runs ``lock`` and ``nolock``; the forced-open comparison
+   * - G11
+     - The soft-reset bits are scan flops and could reset logic in a shift.
+     - Medium
+     - Already masked by ``test_mode`` (specification, Resets).
+     - Scan shift simulation through every chain
+   * - G12
+     - Chains pass between gated branches of core_clk.
+     - Low
+     - Every gate is open in scan_shift, so the branches are branches of one
+       clock with hold repaired in scan_shift.
+     - Sign-off hold in scan_shift at both corners; scan shift simulation
+   * - G13
+     - Flops behind two gates must still meet 3.5 ns of insertion, and a
+       gate cell has weak drive.
+     - High
+     - Tree buffers are named for their load (specification, Clock gating).
+     - Own insertion, skew and clock slew scripts at both corners; not yet
+       run on a routed layout
+   * - G14
+     - The plan gave no estimate of the saving; the engine gate is open
+       through the search, so only the new gates and the tree save power.
+     - Low
+     - The estimate is now made from the power table of release 1.0 over the
+       search window.
+     - Power run over the search window, side by side with release 1.0

@@ -832,3 +832,87 @@ rising one at the slow corner.
 The test_mode net is constant in every mode but reaches the clock muxes, the
 engine gate and its copies, the reset muxes and the scan output gates, so
 its pad drives a buffer tree grouped by location.
+
+Clock gating
+------------
+
+Most of the search power is clock power (see Power), so banks of registers
+that hold their value for long stretches have a clock gate of their own. Every
+gate is an instance of ``clock_gate`` (sg13g2_slgcp_1) and takes
+``test_mode`` on its test enable, as the engine gate does, so that scan_shift
+and scan_capture clock every flop. A gate's enable is a function of registers
+on the gate's own input clock, settled before the rising edge that it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock in
+     - Registers
+     - Enable, besides its reset
+   * - Engine gate
+     - core_clk
+     - The engine datapath
+     - Engine busy, a start, grid read pending, 8 cycles after an engine reset
+   * - Dump chain, one per group of eight lanes
+     - engine clock
+     - The group's dump registers, 8 x 28 bits
+     - The group's dump load, or a psum write in progress
+   * - FFT stage 1 and stage 2 delay lines
+     - engine clock
+     - 8 x 34 and 4 x 34 bits
+     - A valid point at the stage input, or a valid entry in the line
+   * - Peak table
+     - engine clock
+     - The eight entries and their count
+     - A clear, or a threshold flag offered to the sort
+   * - Configuration
+     - core_clk
+     - CTRL, ADC_CFG and the search and verification configuration
+     - A host write
+   * - Search records
+     - core_clk
+     - SEARCH_TS, SEARCH_DROP and the verification copies
+     - A start, or a buffer taken for the search or the verification
+   * - Verification
+     - core_clk
+     - The verification sequencer, its divider, its event pulses and the lock
+       results
+     - A start, a verification start, the sequencer out of IDLE, the divider
+       running, or an event pulse still high
+
+The rules for a gated bank:
+
+- Every register of a gated bank has an asynchronous reset, and every gate is
+  also open while its bank's reset is asserted. A bank then takes its reset
+  value on the first edges in every simulation, including one whose registers
+  start at 0 and never see the reset fall.
+- A bank is clocked at every edge at which one of its registers loads a
+  value that is used later. Between those edges a delay line holds entries
+  that its valid line marks as empty, and nothing reads them.
+- A pulse register in a gated bank is cleared at the edge after it is set,
+  and the enable covers that edge. The start pulse and the status registers
+  stay on core_clk.
+- No synchronizer, handshake register or sequencer that runs through the
+  whole search sits behind a new gate. The lock-time handshake and the
+  result registers read by the host, other than those listed, stay on
+  core_clk.
+- The soft resets are masked in the test modes (see Resets), so a control
+  bit shifted through a chain resets nothing.
+
+A dump chain is loaded at the edge that sees its group's load strobe, and
+shifts at the LANES edges that write the psum buffer. An FFT delay line
+shifts while a point enters it and until its last valid entry has left, so
+each lane's 16 bins leave the FFT on consecutive cycles as before, and the
+pipeline rules hold unchanged. The peak table loads at the edge after the
+threshold flag is registered, as before.
+
+The tree is balanced across the gates. Placement puts each gate among its
+sinks, and the tree builder gives its output a subtree of its own. The gate's
+clock pin is then hung on a tap of its parent tree, chosen so that the median
+flop behind the gate arrives with the mean of the flops that no bank gate
+holds, within the insertion limit of 3.5 ns.
+Tree buffers are sized for their load: sg13g2_buf_2 drives a leaf cluster of
+eight flops and sg13g2_buf_8 every level above it. Only the trunk repeaters
+and the drivers of the test clock muxes' outputs are sg13g2_buf_16. Each gate's enable is checked for setup
+and hold against the gate's own clock pin in every mode at both corners.

@@ -302,47 +302,31 @@ set negedge_buffers [buffer_by_location $negedge_net $balance_buffer clkneg 8 CL
 estimate_parasitics -placement
 puts [format "Clock: %d falling-edge inverters on their own branch, %d buffers" [llength $inverters] [expr {$negedge_buffers + 1}]]
 
-# TARGETS
-# An SRAM clock pin comes sram_clock_offset ahead of its clock's mean flop
-# arrival. The core_clk input of a test clock mux comes ahead of the core
-# flops by the delay of the mux and its local tree, so that scan-mode
-# arrivals in its domain match the core flops.
-set mean [dict create]
-foreach clock {core_clk adc_clk spi_sclk} {
-  dict set mean $clock [mean_clock_arrival $clock slow]
-}
-puts [format "Clock: mean flop arrival core_clk %.3f, adc_clk %.3f, spi_sclk %.3f ns" \
-  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
-set report [open [file join $::env(REPORTS_DIR) clock_branches.rpt] w]
-puts $report [format "%-44s %-8s %8s %8s  %s" pin clock target arrival tap]
-puts $report [format "mean flop arrival: core_clk %.3f ns, adc_clk %.3f ns, spi_sclk %.3f ns" \
-  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
-
 # EARLY BRANCHES
 # Each branch is one buffer beside the driver of the tap it hangs on, so the
 # tap sees a single pin and the buffer drives the wire to the sink. Taps are
 # tried from the leaf nearest the sink towards the root, starting where the
 # driver is early enough by about the branch's own delay, and the search
 # stops once the arrival moves away from the target.
-set master [[ord::get_db] findMaster $branch_buffer]
-set branch_delay 0.3
-set branch_tolerance 0.1
-set padding_master [[ord::get_db] findMaster sg13g2_buf_4]
-set padding_limit 12
-dict for {pin_name entry} $::clock_detached {
-  lassign $entry root_name scheduled
+# Hook scripts run inside a procedure, so the settings are global by name.
+set ::branch_master [[ord::get_db] findMaster $branch_buffer]
+set ::branch_delay 0.3
+# A padded branch stops within 30 ps of its target: with the smaller tree
+# buffers the ADC domain's scan branch stopped 95 ps early at 0.1 ns.
+set ::branch_tolerance 0.03
+set ::padding_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::padding_limit 12
+proc hang_branch {pin_name root_name scheduled clock target report} {
+  set master $::branch_master
+  set branch_delay $::branch_delay
+  set branch_tolerance $::branch_tolerance
+  set padding_master $::padding_master
+  set padding_limit $::padding_limit
+  set block [ord::get_db_block]
   lassign [split $pin_name /] inst_name mterm_name
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]
-  set clock [expr {$root_name eq "adc_clk_int" ? "adc_clk" : "core_clk"}]
-  if {[string match *_clk_mux* $inst_name]} {
-    set domain [expr {[string match *adc* $inst_name] ? "adc_clk" : "spi_sclk"}]
-    set local_delay [expr {[dict get $mean $domain] - [pin_arrival $inst_name/A0]}]
-    set target [expr {[dict get $mean $clock] - $local_delay}]
-  } else {
-    set target [expr {[dict get $mean $clock] - $sram_clock_offset}]
-  }
 
-  set name clkbranch_[string map {. _ / _} $pin_name]
+  set name clkbranch_[string map {. _ / _ [ _ ] _} $pin_name]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setPlacementStatus PLACED
   set branch_net [odb::dbNet_create $block ${name}_net]
@@ -404,6 +388,67 @@ dict for {pin_name entry} $::clock_detached {
   }
   puts $report [format "%-44s %-8s %8.3f %8.3f  %s" $scheduled $clock $target [pin_arrival $scheduled] [$best_net getName]]
   puts [format "Clock: %s target %.3f ns, %d tries, %d padding buffers" $scheduled $target [dict size $tried] $padding]
+}
+
+# GATED BRANCHES
+# The tree builder hangs each bank's clock gate at a leaf of its parent tree,
+# so the flops behind a gate below the engine gate came out about 1 ns late,
+# and those behind a gate on the ungated tree early. Each gate's clock pin is
+# hung again on a tap of its parent tree chosen so that the median flop
+# behind it meets the mean arrival of the flops that no bank gate holds.
+set report [open [file join $::env(REPORTS_DIR) clock_gates.rpt] w]
+puts $report [format "%-44s %-8s %8s %8s  %s" pin clock target arrival tap]
+set held [concat $engine_pins $ungated_pins]
+set gate_target [mean_arrival $held]
+puts $report [format "mean arrival of the flops outside the bank gates: %.3f ns" $gate_target]
+set engine_net [[$engine_gate findITerm GCLK] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [[$engine_gate getMaster] getName] || $inst eq $engine_gate
+      || [string match clkgate_* [$inst getName]]} {
+    continue
+  }
+  set gated_pins [lsort -real -index 0 [lmap pin [flop_pins [[$inst findITerm GCLK] getNet]] {
+    list [pin_arrival $pin] $pin
+  }]]
+  if {![llength $gated_pins]} {
+    error "No flops found behind the clock gate [$inst getName]."
+  }
+  set scheduled [lindex $gated_pins [expr {[llength $gated_pins] / 2}] 1]
+  set clock_iterm [$inst findITerm CLK]
+  set parent [expr {[lsearch -exact [tree_nets $engine_net] [$clock_iterm getNet]] >= 0 ? $engine_net : $ungated_root}]
+  $clock_iterm disconnect
+  hang_branch [$inst getName]/CLK [$parent getName] $scheduled core_clk $gate_target $report
+}
+close $report
+
+# TARGETS
+# An SRAM clock pin comes sram_clock_offset ahead of its clock's mean flop
+# arrival. The core_clk input of a test clock mux comes ahead of the core
+# flops by the delay of the mux and its local tree, so that scan-mode
+# arrivals in its domain match the core flops.
+set mean [dict create]
+foreach clock {core_clk adc_clk spi_sclk} {
+  dict set mean $clock [mean_clock_arrival $clock slow]
+}
+puts [format "Clock: mean flop arrival core_clk %.3f, adc_clk %.3f, spi_sclk %.3f ns" \
+  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
+set report [open [file join $::env(REPORTS_DIR) clock_branches.rpt] w]
+puts $report [format "%-44s %-8s %8s %8s  %s" pin clock target arrival tap]
+puts $report [format "mean flop arrival: core_clk %.3f ns, adc_clk %.3f ns, spi_sclk %.3f ns" \
+  [dict get $mean core_clk] [dict get $mean adc_clk] [dict get $mean spi_sclk]]
+
+dict for {pin_name entry} $::clock_detached {
+  lassign $entry root_name scheduled
+  set inst_name [lindex [split $pin_name /] 0]
+  set clock [expr {$root_name eq "adc_clk_int" ? "adc_clk" : "core_clk"}]
+  if {[string match *_clk_mux* $inst_name]} {
+    set domain [expr {[string match *adc* $inst_name] ? "adc_clk" : "spi_sclk"}]
+    set local_delay [expr {[dict get $mean $domain] - [pin_arrival $inst_name/A0]}]
+    set target [expr {[dict get $mean $clock] - $local_delay}]
+  } else {
+    set target [expr {[dict get $mean $clock] - $sram_clock_offset}]
+  }
+  hang_branch $pin_name $root_name $scheduled $clock $target $report
 }
 
 close $report

@@ -74,6 +74,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# With the clock gates of release 1.1 the psum channel's region diverged near
+# the end of global placement (GPL-0307) at the stock step bound of 1.05.
+export MAX_PLACE_STEP_COEF = 1.02
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -83,9 +86,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # one. The SRAM clock pins and the test inputs of the clock muxes are taken
 # off before the tree and hung on their own early branches after it. Timing
 # repair follows in the same hook, once the SDC has been read again against
-# the built tree.
+# the built tree. Left to choose, the tree builder drove every level and leaf
+# cluster with sg13g2_buf_16, which made the tree a third of the search power,
+# so the buffers are named: sg13g2_buf_2 for a cluster of eight flops and
+# sg13g2_buf_8 above it. A named root buffer is also used at every fourth
+# level, so none is named.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 200
+  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 200 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl

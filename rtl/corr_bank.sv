@@ -5,6 +5,7 @@ module corr_bank #(
 ) (
   input  logic                  engine_clk,
   input  logic                  eng_rst_n,
+  input  logic                  test_mode,
 
   // BROADCAST FROM REPLAY
   input  logic [8*GROUPS-1:0]   lane_i,
@@ -40,6 +41,20 @@ module corr_bank #(
     end
   end
 
+  // DUMP CHAIN CLOCKS
+  // A group's dump registers take an edge only at its load and while the
+  // chain shifts out into the psum buffer, LANES edges after the load.
+  logic [GROUPS-1:0] dump_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_dump_gate
+    clock_gate u_dump_gate (
+      .clk         (engine_clk),
+      .enable      (dump_load[g] | psum_wr_en | !eng_rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (dump_clk[g])
+    );
+  end
+
   // LANES
   logic [13:0] chain_i [LANES+1];
   logic [13:0] chain_q [LANES+1];
@@ -50,6 +65,7 @@ module corr_bank #(
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     corr_lane u_lane (
       .engine_clk (engine_clk),
+      .dump_clk   (dump_clk[j/8]),
       .eng_rst_n  (eng_rst_n),
       .sample_i   (lane_i[8*(j/8) +: 8]),
       .sample_q   (lane_q[8*(j/8) +: 8]),

@@ -1,6 +1,7 @@
 // One correlator lane: code-signed I/Q accumulation over a segment and its dump chain stage.
 module corr_lane (
   input  logic        engine_clk,
+  input  logic        dump_clk,    // gated to the load and the shift-out
   input  logic        eng_rst_n,
 
   input  logic [7:0]  sample_i,
@@ -43,7 +44,7 @@ module corr_lane (
   end
 
   // DUMP CHAIN STAGE
-  always_ff @(posedge engine_clk or negedge eng_rst_n) begin
+  always_ff @(posedge dump_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       dump_i <= 14'd0;
       dump_q <= 14'd0;

@@ -2,6 +2,7 @@
 module fft16 (
   input  logic        engine_clk,
   input  logic        eng_rst_n,
+  input  logic        test_mode,
 
   input  logic        fft_in_valid,
   input  logic [15:0] fft_in_re,
@@ -70,24 +71,41 @@ module fft16 (
       stage1_valid <= 1'b0;
       stage1_re <= '0;
       stage1_im <= '0;
-      for (int i = 0; i < 8; i++) begin
-        delay1_re[i] <= '0;
-        delay1_im[i] <= '0;
-      end
     end else begin
       if (fft_in_valid) begin
         count1 <= count1 + 4'd1;
       end
       valid1_line <= {valid1_line[6:0], fft_in_valid};
+      stage1_valid <= valid1_line[7];
+      stage1_re <= next1_re;
+      stage1_im <= next1_im;
+    end
+  end
+
+  // The delay line shifts only while a valid point enters or is still in it.
+  // Between lanes it holds entries that the valid line marks as empty.
+  logic delay1_clk;
+
+  clock_gate u_delay1_gate (
+    .clk         (engine_clk),
+    .enable      (fft_in_valid | (|valid1_line) | !eng_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (delay1_clk)
+  );
+
+  always_ff @(posedge delay1_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        delay1_re[i] <= '0;
+        delay1_im[i] <= '0;
+      end
+    end else begin
       delay1_re[0] <= push1_re;
       delay1_im[0] <= push1_im;
       for (int i = 1; i < 8; i++) begin
         delay1_re[i] <= delay1_re[i-1];
         delay1_im[i] <= delay1_im[i-1];
       end
-      stage1_valid <= valid1_line[7];
-      stage1_re <= next1_re;
-      stage1_im <= next1_im;
     end
   end
 
@@ -142,24 +160,39 @@ module fft16 (
       stage2_valid <= 1'b0;
       stage2_re <= '0;
       stage2_im <= '0;
-      for (int i = 0; i < 4; i++) begin
-        delay2_re[i] <= '0;
-        delay2_im[i] <= '0;
-      end
     end else begin
       if (stage1_valid) begin
         count2 <= count2 + 4'd1;
       end
       valid2_line <= {valid2_line[2:0], stage1_valid};
+      stage2_valid <= valid2_line[3];
+      stage2_re <= next2_re;
+      stage2_im <= next2_im;
+    end
+  end
+
+  logic delay2_clk;
+
+  clock_gate u_delay2_gate (
+    .clk         (engine_clk),
+    .enable      (stage1_valid | (|valid2_line) | !eng_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (delay2_clk)
+  );
+
+  always_ff @(posedge delay2_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        delay2_re[i] <= '0;
+        delay2_im[i] <= '0;
+      end
+    end else begin
       delay2_re[0] <= push2_re;
       delay2_im[0] <= push2_im;
       for (int i = 1; i < 4; i++) begin
         delay2_re[i] <= delay2_re[i-1];
         delay2_im[i] <= delay2_im[i-1];
       end
-      stage2_valid <= valid2_line[3];
-      stage2_re <= next2_re;
-      stage2_im <= next2_im;
     end
   end
 

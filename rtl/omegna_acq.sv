@@ -367,6 +367,7 @@ module omegna_acq #(
     .LANES (LANES)
   ) u_corr_bank (
     .engine_clk   (engine_clk),
+    .test_mode    (test_mode_p2c),
     .eng_rst_n    (eng_rst_n),
     .lane_i       (lane_i),
     .lane_q       (lane_q),
@@ -433,6 +434,7 @@ module omegna_acq #(
 
   fft16 u_fft16 (
     .engine_clk             (engine_clk),
+    .test_mode              (test_mode_p2c),
     .eng_rst_n              (eng_rst_n),
     .fft_in_valid           (fft_in_valid),
     .fft_in_re              (fft_in_re),
@@ -514,6 +516,7 @@ module omegna_acq #(
 
   peak_sort u_peak_sort (
     .engine_clk      (engine_clk),
+    .test_mode       (test_mode_p2c),
     .core_rst_n_sync (core_rst_n_sync),
     .peak_clear      (peak_clear),
     .final_flag      (final_flag),
@@ -544,6 +547,7 @@ module omegna_acq #(
     .LANES (LANES)
   ) u_search_ctrl (
     .core_clk        (core_clk_p2c),
+    .test_mode       (test_mode_p2c),
     .core_rst_n      (core_rst_n_sync),
     .eng_rst_n       (eng_rst_n),
     .hs_rst_n        (hs_rst_n),
@@ -599,6 +603,7 @@ module omegna_acq #(
     .LANES (LANES)
   ) u_verify_seq (
     .core_clk         (core_clk_p2c),
+    .test_mode        (test_mode_p2c),
     .core_rst_n       (core_rst_n_sync),
     .eng_rst_n        (eng_rst_n),
     .start            (start),
@@ -652,6 +657,7 @@ module omegna_acq #(
     .LANES (LANES)
   ) u_reg_file (
     .core_clk         (core_clk_p2c),
+    .test_mode        (test_mode_p2c),
     .core_rst_n_sync  (core_rst_n_sync),
     .hs_rst_n         (hs_rst_n),
     .host_req         (host_req),

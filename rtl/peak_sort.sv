@@ -2,6 +2,7 @@
 module peak_sort (
   input  logic          engine_clk,
   input  logic          core_rst_n_sync,
+  input  logic          test_mode,
 
   input  logic          peak_clear,
   input  logic          final_flag,
@@ -57,8 +58,16 @@ module peak_sort (
 
   // PEAK TABLE
   // The table is a search result, so the engine soft reset leaves it alone.
+  logic table_clk;
 
-  always_ff @(posedge engine_clk or negedge core_rst_n_sync) begin
+  clock_gate u_table_gate (
+    .clk         (engine_clk),
+    .enable      (peak_clear | final_flag | !core_rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       peak_count <= '0;
       peak_value <= '0;

@@ -5,6 +5,7 @@ module reg_file #(
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
   input  logic         hs_rst_n,
+  input  logic         test_mode,
 
   // HOST REQUESTS
   input  logic         host_req,
@@ -134,13 +135,31 @@ module reg_file #(
   // GRID_DATA reads the grid only while the engine is idle and out of reset
   assign grid_rd_ok = !busy && !eng_soft_rst;
 
-  // CONTROL AND CONFIGURATION REGISTERS
+  // START PULSE
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_wr && start_ok;
+    end
+  end
+
+  // CONTROL AND CONFIGURATION REGISTERS
+  // These change only on a host write, so their clock is gated to it.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (host_wr | !core_rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       adc_soft_rst <= 1'b1;
       eng_soft_rst <= 1'b0;
       verify_en <= 1'b1;
-      start <= 1'b0;
       decim <= 2'd0;
       qshift <= 3'd0;
       nco_freq <= 32'd0;
@@ -155,8 +174,6 @@ module reg_file #(
       threshold <= 16'hFFFF;
       verify_threshold <= 16'hFFFF;
     end else begin
-      start <= start_wr && start_ok;
-
       if (host_wr) begin
         case (host_addr)
           ADDR_CTRL: begin

@@ -6,6 +6,7 @@ module search_ctrl #(
   input  logic        core_rst_n,        // synchronized chip reset, results only
   input  logic        eng_rst_n,
   input  logic        hs_rst_n,
+  input  logic        test_mode,
 
   // HOST
   input  logic        start,
@@ -278,7 +279,16 @@ module search_ctrl #(
   assign take_search = state == SEARCH_TAKE && take_ready;
   assign take_verify = state == VERIFY_TAKE && take_ready;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      ((start && state == IDLE) | take_search | take_verify | !core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       search_ts <= 32'd0;
       search_drop <= 16'd0;

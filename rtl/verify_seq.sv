@@ -5,6 +5,7 @@ module verify_seq #(
   input  logic        core_clk,
   input  logic        core_rst_n,        // synchronized chip reset, results only
   input  logic        eng_rst_n,
+  input  logic        test_mode,
 
   // CONFIGURATION
   input  logic        start,
@@ -61,6 +62,19 @@ module verify_seq #(
   assign cand_row = peak_row[10*cand +: 10];
   assign cand_bin = peak_bin[4*cand +: 4];
 
+  // SEQUENCER CLOCK
+  // Open from the search start, which clears the results, through a
+  // verification and the edge that clears its last event pulse.
+  logic verify_clk;
+  logic verify_clk_en;
+
+  clock_gate u_verify_gate (
+    .clk         (core_clk),
+    .enable      (verify_clk_en),
+    .test_enable (test_mode),
+    .gated_clk   (verify_clk)
+  );
+
   // SERIAL REMAINDER
   // Restoring division by 2L, one dividend bit per cycle, because 2L is not a power of two.
   logic [31:0] mod_shift;
@@ -76,7 +90,7 @@ module verify_seq #(
   assign trial = {mod_rem, mod_shift[31]};
   assign mod_done = mod_count == 6'd32;
 
-  always_ff @(posedge core_clk or negedge eng_rst_n) begin
+  always_ff @(posedge verify_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       mod_shift <= 32'd0;
       mod_rem <= 11'd0;
@@ -106,6 +120,10 @@ module verify_seq #(
   assign base_sum = 17'(mod_rem) + centre_offset;
 
   // SEQUENCER
+  assign verify_clk_en = start | verify_start | (state != IDLE) | !mod_done
+                       | verify_pass_req | verify_end | evt_lock | evt_no_lock
+                       | !eng_rst_n | !core_rst_n;
+
   logic lock_now;
   logic last_cand;
   logic result_seen;
@@ -136,7 +154,7 @@ module verify_seq #(
     endcase
   end
 
-  always_ff @(posedge core_clk or negedge eng_rst_n) begin
+  always_ff @(posedge verify_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       state <= IDLE;
       cand <= 3'd0;
@@ -217,7 +235,7 @@ module verify_seq #(
   end
 
   // LOCK RESULTS
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge verify_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lock_phase <= 11'd0;
       lock_bin <= 4'd0;

@@ -204,6 +204,39 @@ if {![llength $clock_path_limits]} {
   }
 }
 
+# CLOCK GATES
+# The enable of every integrated clock gate against the gate's own clock pin.
+# In the test modes the test enable holds every gate open, so the enable may
+# be untimed there.
+set gates 0
+foreach inst [get_cells -hierarchical *] {
+  if {![regexp {^sg13g2_s?lgcp} [get_property $inst ref_name]]} {
+    continue
+  }
+  incr gates
+  set pin [get_pins -of_objects $inst -filter "lib_pin_name == GATE"]
+  set slacks {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    lappend slacks [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
+  }
+  lassign $slacks setup hold
+  if {$setup eq "" || $hold eq ""} {
+    set verdict [expr {$mode eq "func" ? "FAIL" : "n/a"}]
+    puts [format "  %-4s gate %s: enable not timed" $verdict [get_full_name $inst]]
+  } else {
+    set verdict [expr {$setup >= 0 && $hold >= 0 ? "pass" : "FAIL"}]
+    puts [format "  %-4s gate %s: setup slack %.3f ns, hold slack %.3f ns" $verdict [get_full_name $inst] $setup $hold]
+  }
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+}
+if {$gates == 0} {
+  puts "  FAIL: no clock gate found"
+  incr failures
+}
+
 # VERDICT
 if {$failures} {
   puts "CLOCK_CHECKS FAIL: $mode $corner, checks missed: $failures"

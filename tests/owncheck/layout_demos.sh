@@ -61,6 +61,13 @@ EOF
 expect_failure clock_checks_slew "FAIL clock slew" \
   ODB=$base_cts SDC=$work/func_clock_slew.sdc $openroad_run scripts/clock_checks.tcl
 
+cat > "$work/func_fast_clock.sdc" <<'EOF'
+source constraints/func.sdc
+create_clock -name core_clk -period 1.0 [get_ports core_clk]
+EOF
+expect_failure clock_checks_gate_setup "FAIL gate .*setup slack -" \
+  ODB=$base_cts SDC=$work/func_fast_clock.sdc $openroad_run scripts/clock_checks.tcl
+
 # HOLD BUFFERS
 variant "$base_cts" hold_flood &&
   expect_failure hold_buffers_flood "HOLD_BUFFERS FAIL" \

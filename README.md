@@ -110,8 +110,11 @@ Open:
 
 - Power recovery for release 1.1 (goal: at most 44.07 mW over the search
   window, 15% below release 1.0). The power windows, the power table and the
-  load duty of every register bank are in run 12; the goal stands in
-  signoff/pending until a layout meets it.
+  load duty of every register bank are in run 12. The RTL now has seven bank
+  clock gates (specification, Clock gating; design review G1 to G14) and the
+  tree names its buffers; the bench, coverage, mutants, the four-state run and
+  the comparison with the gates held open pass on it (run 13). No routed
+  layout of it has been judged yet, so the goal stands in signoff/pending.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
   Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
@@ -159,7 +162,7 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 | `make test` | The CI test: model self-test and case check, bench with mutants, four-state run, power checks, flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
 | `make cases` | Regenerates tests/cases from the model |
 | `make formal` | The proofs behind design review M1 |
-| `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate (scripts/power_window.sh) |
+| `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate against tests/power/gate_bounds.txt (scripts/power_window.sh), and the chip's outputs with the bank gates held open against the gated RTL, cycle by cycle (scripts/gating_compare.sh) |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco), in rounds until its check after the route counts nothing over, at most three |
 | `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
