@@ -109,4 +109,8 @@ mux branches by their domains' flops in the flow's own scan-mode timing made
 it worse (2.012 ns) and was taken out; the padding of a branch now stops
 within 30 ps of its target instead of 0.1 ns.
 
-RESULTS_PENDING
+The routed layout
+-----------------
+
+The layout of this change is built and judged by the release run of
+release 1.1 from a clean checkout; its record follows.

@@ -114,7 +114,8 @@ Open:
   clock gates (specification, Clock gating; design review G1 to G14) and the
   tree names its buffers; the bench, coverage, mutants, the four-state run and
   the comparison with the gates held open pass on it (run 13). No routed
-  layout of it has been judged yet, so the goal stands in signoff/pending.
+  layout of it has been judged yet. The goal is not listed in signoff/pending:
+  the run that judges it is the release run, where only tool rows may stand.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
   Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
