@@ -841,7 +841,7 @@ that hold their value for long stretches have a clock gate of their own. Every
 gate is an instance of ``clock_gate`` (sg13g2_slgcp_1) and takes
 ``test_mode`` on its test enable, as the engine gate does, so that scan_shift
 and scan_capture clock every flop. A gate's enable is a function of registers
-on the gate's own input clock, settled before the rising edge that it passes.
+clocked from core_clk, settled before the rising edge that it passes.
 
 .. list-table::
    :header-rows: 1
