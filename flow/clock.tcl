@@ -326,7 +326,9 @@ proc hang_branch {pin_name root_name scheduled clock target report} {
   lassign [split $pin_name /] inst_name mterm_name
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]
 
-  set name clkbranch_[string map {. _ / _ [ _ ] _} $pin_name]
+  # Escaped bus brackets in a gate's name would leave backslashes that
+  # break the SPEF of the ECO stage.
+  set name clkbranch_[string map {. _ / _ [ _ ] _ \\ {}} $pin_name]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setPlacementStatus PLACED
   set branch_net [odb::dbNet_create $block ${name}_net]
