@@ -191,7 +191,9 @@ made yet, the last column says so, and the README lists it as open.
        both corners. The new gates sit at their sinks, near the leaves.
      - Sign-off slack check (gating checks included) and
        scripts/clock_checks.tcl, which lists each gate's worst setup and hold
-       slack in every mode at both corners; not yet run on a routed layout
+       slack in every mode at both corners. On the routed layout before its
+       ECO stage (run 13), extracted: worst setup +5.247 ns (slow), worst
+       hold +0.529 ns (fast); the sign-off run of that layout was not finished
    * - G2
      - Flat synthesis can merge gates with equal inputs.
      - Medium
@@ -205,8 +207,10 @@ made yet, the last column says so, and the README lists it as open.
      - Medium
      - None beyond placing the gate at the centre of its sinks; the skew
        limit applies to its flops as to all others.
-     - Own insertion and skew script at both corners in every mode; not yet
-       run on a routed layout
+     - Own insertion and skew script at both corners in every mode. On the
+       routed layout before its ECO stage (run 13) the scan-mode skew at the
+       slow corner is 0.645 ns, from a group-0 dump register to an SPI
+       falling-edge flop: a listed miss
    * - G4
      - "No gated register needs an edge to leave reset" holds only for
        asynchronous resets, and a simulation whose registers start at 0 sees
@@ -279,8 +283,9 @@ made yet, the last column says so, and the README lists it as open.
        gate cell has weak drive.
      - High
      - Tree buffers are named for their load (specification, Clock gating).
-     - Own insertion, skew and clock slew scripts at both corners; not yet
-       run on a routed layout
+     - Own insertion, skew and clock slew scripts at both corners. On the
+       routed layout before its ECO stage (run 13), insertion is 3.273 ns in
+       func and 3.455 ns in the scan modes at the slow corner
    * - G14
      - The plan gave no estimate of the saving; the engine gate is open
        through the search, so only the new gates and the tree save power.

@@ -112,5 +112,69 @@ within 30 ps of its target instead of 0.1 ns.
 The routed layout
 -----------------
 
-The layout of this change is built and judged by the release run of
-release 1.1 from a clean checkout; its record follows.
+A clean checkout of commit 6c800bd ran ``make signoff SIGNOFF_FLAGS=--record``.
+Global routing ended with no overflow (8.0% of the Metal2 to Metal5
+resources used). The ECO stage then stopped at its first extraction::
+
+    [ERROR STA-1670] .../base_eco/5_4_eco_r1_func_slow.spef line 20377, syntax error
+
+The line names ``clkbranch_u_corr_bank_gen_dump_gate\_3\__u_dump_gate_u_cell_CLK_net``:
+the new branch buffers took their names from the gates' names, whose bus
+brackets are escaped in the database, and the backslashes that were left
+broke the SPEF. The names now drop them (commit 92176cb), and a second clean
+checkout of that commit was started.
+
+At the clock tree of that first clean run (own clock check, estimated
+parasitics, slow corner) insertion read 3.874 ns and skew 0.467 ns in func,
+and in scan_shift 4.913 ns and 1.676 ns, against 3.600 / 0.402 and 4.588 /
+1.503 ns for release 1.0 at the same stage.
+
+The second clean checkout (commit 92176cb) reached the GDS stage before
+this record was written. Its figures so far:
+
+- Detailed routing: 0 antenna violations, 20 minutes on 8 threads.
+- ECO stage: one round, 56 nets routed again; its check after the route
+  counts nothing over in any mode, with worst setup +1.499 ns and worst hold
+  +0.091 ns on the extraction at the sign-off corners' RC.
+- Own clock check on the routed layout before the ECO stage, with the ECO
+  stage's extraction of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Release 1.0, routed (ns)
+   * - func, slow
+     - 3.273
+     - 0.464
+     - 2.930 / 0.271
+   * - func, fast
+     - 1.349
+     - 0.194
+     - 1.274 / 0.124
+   * - scan_shift and scan_capture, slow
+     - 3.455
+     - 0.645 (over 0.6)
+     - 3.038 / 0.544
+   * - scan_shift and scan_capture, fast
+     - 1.550
+     - 0.396
+     - 1.355 / 0.229
+
+- The enables of all 17 gates, on the same extraction in func: worst setup
+  +5.247 ns at the slow corner (FFT stage 2 gate), worst hold +0.529 ns at
+  the fast corner (verification gate).
+
+The scan-mode skew misses its limit by 45 ps: the earliest flop is a
+group-0 dump register, whose gate serves lanes on both sides of the psum
+channel (design review G3), and the latest an SPI falling-edge flop. The
+next attempt aims each dump gate at its earliest flops rather than its
+median, or splits group 0's gate at the channel.
+
+Not run in this session: sign-off and the project's scripts on the finished
+layout (power over the search and idle windows, IR drop, DRC, LVS, the scan
+shift simulation of the rebalanced chains), ``make handoff`` and the
+release run. The session ended while the sign-off run of this layout was
+under way, so the power goal of release 1.1 is not yet judged.

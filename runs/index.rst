@@ -159,3 +159,13 @@ Area is standard-cell area without fillers.
      - 0
      - 589,190
      - Release 1.0 layout: 51.85 mW over the search, 5.90 mW idle, IR 0.39%; the tree is 922 sg13g2_buf_16
+   * - :doc:`13 <13_power_recovery>` power recovery
+     - a072243 to 92176cb, clean checkouts
+     - Clock tree (experiments), ECO (first clean run, stopped)
+     - +0.77 (tree stage)
+     - 
+     - +0.12 (tree stage)
+     - 0
+     - not routed
+     - 
+     - Bank clock gates and smaller tree buffers: clock group 9.7 mW against 21.5 at the tree stage; first clean run stopped on a SPEF name fault

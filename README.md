@@ -17,6 +17,13 @@ south, the logic between them and the QFN-64 pad ring with bond pads.
 
 ## Targets and measured figures
 
+Every figure in this section is of the release 1.0 layout. The head of main
+carries the power recovery of release 1.1 (bank clock gates in the RTL, tree
+buffers named for their load), which has passed the bench, coverage, mutants
+and the project's RTL checks but has not yet been laid out to GDS and judged
+(see Open). Release 1.0 stays buildable from its tag: `git checkout v1.0`,
+then `make signoff`.
+
 The design is **not signed off**. The closure run is one `make signoff` on a
 clean checkout of commit f0b2487, with an empty build folder and the default
 variant (run record *ECO in rounds, third closure run*, in runs/). It gave
@@ -65,6 +72,12 @@ run, which is mostly SPI traffic with the engine idle.
 
 Closed:
 
+- The power windows of the workload run (specification, Power) and the
+  power at the search on the release 1.0 layout: 51.85 mW busy, 5.90 mW idle,
+  IR 0.39% at the busy power, with the power table by kind and unit and the
+  load duty of every register bank (run 12, scripts/power_window.sh and
+  scripts/power_table.tcl, each seen to fail on a bad input).
+- The package pin numbering, stated in the specification (Floorplan).
 - Specification, interface specification, design review table (R1 to R11,
   N1 to N3, M1) and integration notes.
 - Bit-accurate reference model with its self-test, and the generated cases.
@@ -108,14 +121,31 @@ Closed:
 
 Open:
 
-- Power recovery for release 1.1 (goal: at most 44.07 mW over the search
-  window, 15% below release 1.0). The power windows, the power table and the
-  load duty of every register bank are in run 12. The RTL now has seven bank
-  clock gates (specification, Clock gating; design review G1 to G14) and the
-  tree names its buffers; the bench, coverage, mutants, the four-state run and
-  the comparison with the gates held open pass on it (run 13). No routed
-  layout of it has been judged yet. The goal is not listed in signoff/pending:
-  the run that judges it is the release run, where only tool rows may stand.
+- Release 1.1, power recovery (goal: at most 44.07 mW over the search
+  window, 15% below release 1.0's 51.85 mW). The RTL has seven bank clock
+  gates (specification, Clock gating; design review G1 to G14), each with the
+  test override, and the tree names its buffers. On the RTL the bench,
+  coverage (99.3% / 98.3%), mutants (100% / 95%), the four-state run, the
+  gate activity bounds and the comparison with the gates held open pass
+  (run 13). At the clock tree the clock group reads 9.7 mW against 21.5 mW for
+  release 1.0, with the gates balanced into the tree. The first
+  clean-checkout run stopped in the ECO stage on a flow naming fault, now
+  fixed (commit 92176cb). The second routed with no overflow and no antenna
+  fault, and its ECO stage ended after one round with nothing over (setup
+  +1.499 ns, hold +0.091 ns, extracted). On that routed layout insertion is
+  3.273 ns (func) and 3.455 ns (scan) at slow, func skew 0.464 ns, and the
+  gates' enables meet setup and hold by 5.2 ns and 0.53 ns; but the scan-mode
+  skew at the slow corner is 0.645 ns, over the 0.6 ns limit, from a group-0
+  dump register to an SPI falling-edge flop (a listed miss, run 13). Not yet
+  done: sign-off of that layout (power over both windows, IR drop, DRC, LVS,
+  the goal), the scan shift simulation of the rebalanced chains,
+  `make handoff`, the release run and the README's side-by-side table of
+  releases 1.0 and 1.1. The goal is not
+  listed in signoff/pending, since the run that judges it is the release
+  run, where only tool rows may stand; until then the power goal is unmet.
+- CI took 44 minutes in its last dry run, beside a running flow, over the
+  20 minutes aimed at: `make power-checks` adds three Verilator builds of the
+  bench.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
   Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
