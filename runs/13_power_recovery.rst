@@ -173,6 +173,10 @@ channel (design review G3), and the latest an SPI falling-edge flop. The
 next attempt aims each dump gate at its earliest flops rather than its
 median, or splits group 0's gate at the channel.
 
+doc/omegna_acq_routed_1_1.png is that run's GDS with seal ring and fill,
+drawn by flow/layout_picture.py in ``make gds``: the floorplan of release
+1.0, with the same macro places and pad ring.
+
 Not run in this session: sign-off and the project's scripts on the finished
 layout (power over the search and idle windows, IR drop, DRC, LVS, the scan
 shift simulation of the rebalanced chains), ``make handoff`` and the
