@@ -173,6 +173,16 @@ channel (design review G3), and the latest an SPI falling-edge flop. The
 next attempt aims each dump gate at its earliest flops rather than its
 median, or splits group 0's gate at the channel.
 
+The sign-off run of that layout (``make signoff`` of the clean checkout)
+had finished its power check over the search window when the session ended,
+but not printed its figures: its power/instances.tsv sums to **34.21 mW**
+(scripts/power_table.tcl), against 51.85 mW for release 1.0 over the same
+window, 34% less and under the goal of 44.07 mW. The clock tree below the
+engine gate is 4.18 mW of it, against 16.36 mW. This is the instance table
+that sign-off computes its figure from, as in run 12 where the two agreed to
+the last digit, but it is not the sign-off verdict: the goal check, IR drop,
+DRC, LVS and the idle window were not reached.
+
 doc/omegna_acq_routed_1_1.png is that run's GDS with seal ring and fill,
 drawn by flow/layout_picture.py in ``make gds``: the floorplan of release
 1.0, with the same macro places and pad ring.

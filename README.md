@@ -136,9 +136,11 @@ Open:
   3.273 ns (func) and 3.455 ns (scan) at slow, func skew 0.464 ns, and the
   gates' enables meet setup and hold by 5.2 ns and 0.53 ns; but the scan-mode
   skew at the slow corner is 0.645 ns, over the 0.6 ns limit, from a group-0
-  dump register to an SPI falling-edge flop (a listed miss, run 13). Not yet
-  done: sign-off of that layout (power over both windows, IR drop, DRC, LVS,
-  the goal), the scan shift simulation of the rebalanced chains,
+  dump register to an SPI falling-edge flop (a listed miss, run 13). Its
+  sign-off run's power table over the search window sums to 34.21 mW (34%
+  below release 1.0), but that run was not finished, so the goal is not yet
+  judged by sign-off. Not yet done: the rest of that sign-off (its power
+  verdict and the idle window, IR drop, DRC, LVS, the goal), the scan shift simulation of the rebalanced chains,
   `make handoff`, the release run and the README's side-by-side table of
   releases 1.0 and 1.1. The goal is not
   listed in signoff/pending, since the run that judges it is the release
