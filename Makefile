@@ -72,7 +72,17 @@ routed-png:
 	PNG_OUT=doc/omegna_acq_routed.png klayout -zz -r flow/layout_picture.py
 
 # CI ENTRY
-test: model mutants xprop power-checks ci-place early check-floorplan test-flow-checks
+# The RTL checks and the placement checks share no files, so they run side by
+# side, each in order; output is grouped by side.
+.PHONY: test-rtl test-flow
+test:
+	$(MAKE) -j2 --output-sync=recurse test-rtl test-flow
+
+test-rtl:
+	$(MAKE) -j1 model mutants xprop power-checks
+
+test-flow:
+	$(MAKE) -j1 ci-place early check-floorplan test-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff

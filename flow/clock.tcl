@@ -273,8 +273,12 @@ estimate_parasitics -placement
 # a leaf of the SPI tree. In the scan modes they see core_clk's falling edge,
 # which the core_clk pad passes about 0.65 ns later than the rising one at the
 # slow corner, so behind a full-depth leaf they arrive last of all the core_clk
-# flops. Their inverters leave the leaves and hang on a two-level branch of
-# their own from the test clock mux output instead.
+# flops. Their inverters leave the leaves and hang on a branch of their own
+# from the test clock mux output instead: one level of buffers, each placed
+# among up to eight inverters, driven by the mux output itself. On the
+# routed layout of run 13 a root buffer of that branch beside the mux cost
+# 0.19 ns at slow, and these flops, the last of the scan modes, arrived
+# 0.49 ns after the SPI domain's median.
 set spi_root [[[$block findInst u_clock_ctrl.u_spi_clk_mux.u_cell] findITerm X] getNet]
 set inverters {}
 foreach net [tree_nets $spi_root] {
@@ -292,15 +296,17 @@ foreach iterm $inverters {
   $iterm disconnect
   $iterm connect $negedge_net
 }
-set negedge_root [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clkneg_root]
-lassign [[[$block findInst u_clock_ctrl.u_spi_clk_mux.u_cell] findITerm X] getAvgXY] found x y
-$negedge_root setLocation $x $y
-$negedge_root setPlacementStatus PLACED
-[$negedge_root findITerm A] connect $spi_root
-[$negedge_root findITerm X] connect $negedge_net
 set negedge_buffers [buffer_by_location $negedge_net $balance_buffer clkneg 8 CLOCK]
+foreach load [input_loads $negedge_net] {
+  [lindex $load 2] disconnect
+  [lindex $load 2] connect $spi_root
+}
+odb::dbNet_destroy $negedge_net
+if {[llength [input_loads $spi_root]] > 8} {
+  error "The SPI test clock mux would drive [llength [input_loads $spi_root]] loads, over the fanout limit of 8."
+}
 estimate_parasitics -placement
-puts [format "Clock: %d falling-edge inverters on their own branch, %d buffers" [llength $inverters] [expr {$negedge_buffers + 1}]]
+puts [format "Clock: %d falling-edge inverters on their own branch, %d buffers" [llength $inverters] $negedge_buffers]
 
 # EARLY BRANCHES
 # Each branch is one buffer beside the driver of the tap it hangs on, so the
@@ -396,13 +402,20 @@ proc hang_branch {pin_name root_name scheduled clock target report} {
 # The tree builder hangs each bank's clock gate at a leaf of its parent tree,
 # so the flops behind a gate below the engine gate came out about 1 ns late,
 # and those behind a gate on the ungated tree early. Each gate's clock pin is
-# hung again on a tap of its parent tree chosen so that the median flop
-# behind it meets the mean arrival of the flops that no bank gate holds.
+# hung again on a tap of its parent tree chosen so that the middle of its
+# flops' arrival range meets the middle of the range of the flops that no
+# bank gate holds: the earliest flop behind the gate is scheduled half the
+# gate's own spread ahead of that middle. Centring the range rather than the
+# median keeps a gate with a wide spread inside the others' range; the
+# group-0 dump gate, whose lanes straddle the partial-sum channel, spread
+# 0.25 ns, and with its median on the mean its earliest flop was the
+# earliest of the scan modes (0.645 ns of skew at slow, run 13).
 set report [open [file join $::env(REPORTS_DIR) clock_gates.rpt] w]
 puts $report [format "%-44s %-8s %8s %8s  %s" pin clock target arrival tap]
-set held [concat $engine_pins $ungated_pins]
-set gate_target [mean_arrival $held]
-puts $report [format "mean arrival of the flops outside the bank gates: %.3f ns" $gate_target]
+set held [lsort -real [lmap pin [concat $engine_pins $ungated_pins] {pin_arrival $pin}]]
+set gate_centre [expr {([lindex $held 0] + [lindex $held end]) / 2.0}]
+puts $report [format "flops outside the bank gates: %.3f to %.3f ns, middle %.3f ns" \
+  [lindex $held 0] [lindex $held end] $gate_centre]
 set engine_net [[$engine_gate findITerm GCLK] getNet]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne [[$engine_gate getMaster] getName] || $inst eq $engine_gate
@@ -415,11 +428,13 @@ foreach inst [$block getInsts] {
   if {![llength $gated_pins]} {
     error "No flops found behind the clock gate [$inst getName]."
   }
-  set scheduled [lindex $gated_pins [expr {[llength $gated_pins] / 2}] 1]
+  set scheduled [lindex $gated_pins 0 1]
+  set spread [expr {[lindex $gated_pins end 0] - [lindex $gated_pins 0 0]}]
+  puts $report [format "%s: %d flops, spread %.3f ns" [$inst getName] [llength $gated_pins] $spread]
   set clock_iterm [$inst findITerm CLK]
   set parent [expr {[lsearch -exact [tree_nets $engine_net] [$clock_iterm getNet]] >= 0 ? $engine_net : $ungated_root}]
   $clock_iterm disconnect
-  hang_branch [$inst getName]/CLK [$parent getName] $scheduled core_clk $gate_target $report
+  hang_branch [$inst getName]/CLK [$parent getName] $scheduled core_clk [expr {$gate_centre - $spread / 2.0}] $report
 }
 close $report
 

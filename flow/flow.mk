@@ -133,7 +133,7 @@ ci-place:
 	done
 
 early:
-	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_ROOT)/build/signoff/early
 
 # FLOORPLAN TARGETS
 # The check reads the detailed placement when there is one, else the global
