@@ -191,9 +191,10 @@ made yet, the last column says so, and the README lists it as open.
        both corners. The new gates sit at their sinks, near the leaves.
      - Sign-off slack check (gating checks included) and
        scripts/clock_checks.tcl, which lists each gate's worst setup and hold
-       slack in every mode at both corners. On the routed layout before its
-       ECO stage (run 13), extracted: worst setup +5.247 ns (slow), worst
-       hold +0.529 ns (fast); the sign-off run of that layout was not finished
+       slack in every mode at both corners. On the release 1.1 layout (run
+       14), with sign-off's extraction: all 17 gates met, worst setup
+       +5.276 ns (func, slow), worst hold +0.510 ns (fast); the sign-off
+       slack check passed its 60 items
    * - G2
      - Flat synthesis can merge gates with equal inputs.
      - Medium
@@ -205,12 +206,14 @@ made yet, the last column says so, and the README lists it as open.
      - The lane-0 dump registers sit near the psum port logic, so the
        group-0 gate has spread sinks.
      - Medium
-     - None beyond placing the gate at the centre of its sinks; the skew
-       limit applies to its flops as to all others.
+     - The gate sits at the centre of its sinks, and its clock pin is hung
+       so that the middle of its flops' arrival range meets the middle of the
+       range of the flops outside the bank gates (specification, Clock
+       gating). The first layout, which aimed the gate's median flop at the
+       mean, missed the scan-mode skew limit (0.645 ns at slow, run 13).
      - Own insertion and skew script at both corners in every mode. On the
-       routed layout before its ECO stage (run 13) the scan-mode skew at the
-       slow corner is 0.645 ns, from a group-0 dump register to an SPI
-       falling-edge flop: a listed miss
+       release 1.1 layout (run 14) the scan-mode skew is 0.377 ns at slow and
+       0.198 ns at fast, and no dump register ends the range
    * - G4
      - "No gated register needs an edge to leave reset" holds only for
        asynchronous resets, and a simulation whose registers start at 0 sees
@@ -284,12 +287,15 @@ made yet, the last column says so, and the README lists it as open.
      - High
      - Tree buffers are named for their load (specification, Clock gating).
      - Own insertion, skew and clock slew scripts at both corners. On the
-       routed layout before its ECO stage (run 13), insertion is 3.273 ns in
-       func and 3.455 ns in the scan modes at the slow corner
+       release 1.1 layout (run 14), insertion is 3.257 ns in func and in the
+       scan modes at the slow corner (1.346 and 1.409 ns at fast), and the
+       sign-off clock slew item reads 122.76 ps against 150 ps
    * - G14
      - The plan gave no estimate of the saving; the engine gate is open
        through the search, so only the new gates and the tree save power.
      - Low
      - The estimate is now made from the power table of release 1.0 over the
        search window.
-     - Power run over the search window, side by side with release 1.0
+     - Power run over the search window, side by side with release 1.0:
+       34.21 mW against 51.85 mW on the release 1.1 layout (run 14), of
+       which the clock trees 6.97 mW against 19.54 mW

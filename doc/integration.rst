@@ -7,14 +7,14 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-Figures marked closure run come from the third closure run, of commit
-f0b2487, recorded in the run record ECO in rounds, third closure run. Its
-sign-off verdict is SIGNOFF OPEN: every check passed except the top-layer
-check, which counts the TopMetal2 bond pads of the signal ports as wires and
-is held open as a fault of the sign-off tool. The chip is therefore not
-signed off, since only SIGNOFF PASS counts. The power figures come from run
-record Power over the search, release 1.0 layout, on the same layout rebuilt
-from a clean checkout.
+These notes are for release 1.1. Figures marked release 1.1 come from the
+clean-checkout run of commit eca352f, recorded in the run record Release
+1.1: power recovery, clean-checkout run. Its sign-off verdict is SIGNOFF
+OPEN: every check passed except the top-layer check, which counts the
+TopMetal2 bond pads of the signal ports as wires and is held open as a fault
+of the sign-off tool. The chip is therefore not signed off, since only
+SIGNOFF PASS counts. Release 1.0's figures, where the power table gives
+them, come from run record Power over the search, release 1.0 layout.
 
 
 Supplies
@@ -199,25 +199,25 @@ and SRAM clock pin:
 .. list-table::
    :header-rows: 1
 
-   * - Figure (closure run)
+   * - Figure (release 1.1)
      - Slow
      - Fast
      - Limit
    * - Insertion, func
-     - 2.930 ns
-     - 1.274 ns
+     - 3.257 ns
+     - 1.346 ns
      - 3.5 ns
    * - Insertion, scan modes
-     - 3.038 ns
-     - 1.355 ns
+     - 3.257 ns
+     - 1.409 ns
      - 3.5 ns
    * - Skew, func
-     - 0.271 ns
-     - 0.124 ns
+     - 0.349 ns
+     - 0.134 ns
      - 0.6 ns
    * - Skew, scan modes
-     - 0.544 ns
-     - 0.229 ns
+     - 0.377 ns
+     - 0.198 ns
      - 0.6 ns
 
 The clock uncertainty in every mode is 300 ps for setup and 50 ps for hold.
@@ -360,7 +360,9 @@ Scan test
 
 Four chains cover every flop of the three domains. They were stitched after
 placement, with a lockup latch wherever a chain passes between clock branches.
-The counts below are those of the chain report of the closure run's layout.
+The counts below are those of the chain report of the release 1.1 layout.
+Every clock gate passes the clock while test_mode is high, so every flop is
+clocked in shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -374,25 +376,27 @@ The counts below are those of the chain report of the closure run's layout.
      - scan_in[0]
      - scan_out[0]
      - 1,171 (32 of them on the falling edge)
-     - 3
+     - 7
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 1,172
-     - 0
+     - 1,171
+     - 5
    * - 2
      - scan_in[2]
      - scan_out[2]
-     - 1,172
-     - 0
+     - 1,171
+     - 1
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 1,172
+     - 1,171
      - 0
 
-Loading one pattern while the last one is unloaded takes 1,172 shift cycles,
-46.9 us at 25 MHz.
+Loading one pattern while the last one is unloaded takes 1,171 shift cycles,
+46.8 us at 25 MHz. In the scan shift simulation chain 0 delays its input by
+1,170 cycles, one less than its length: its falling-edge flops take the bit
+half a cycle after the rising-edge flop ahead of them.
 
 .. list-table::
    :header-rows: 1
@@ -480,30 +484,40 @@ the 16 core supply pads as the only sources.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.0 layout)
-     - Search (busy)
-     - Idle
+   * - Figure
+     - Search (busy), release 1.1
+     - Idle, release 1.1
+     - Search / idle, release 1.0
      - Limit
    * - Window of the workload run
      - 323,525 to 993,015 ns
      - 315 to 323,525 ns
+     - the same windows
      -
    * - Core power
-     - 51.85 mW
-     - 5.90 mW
+     - 34.21 mW
+     - 2.48 mW
+     - 51.85 / 5.90 mW
      -
    * - Supply current at 1.2 V
-     - 43.2 mA
-     - 4.9 mA
+     - 28.5 mA
+     - 2.1 mA
+     - 43.2 / 4.9 mA
      -
    * - Static IR drop, worse rail
-     - 4.69 mV (0.39%)
-     - 1.69 mV (0.14%)
+     - 3.34 mV (0.28%)
+     - 1.02 mV (0.09%)
+     - 4.69 mV (0.39%) / 1.69 mV (0.14%)
      - 36 mV (3%)
 
 The supplies and the board's decoupling should be sized for the busy current.
-Averaged over the whole workload run, which is mostly SPI traffic with the
-engine idle, the power is 7.76 mW, the figure that release 1.0 gave.
+The engine clock gate opens at the accepted START and closes once the search
+is done (specification, Clock gating), so the load steps between the idle and
+busy currents, about 26 mA in release 1.1; no run has measured the current's
+transient at those steps. Averaged over the whole workload
+run of release 1.0, which is mostly SPI traffic with the engine idle, the
+power was 7.76 mW, the figure that release 1.0 first gave; that average was
+not taken for release 1.1.
 
 No run reports the power that the pad ring draws from IOVDD into the 10 pF
 loads.
@@ -549,15 +563,15 @@ What sign-off did not run
 
 - The kit's extra DRC rules on the whole die. Sign-off leaves them out at
   this size, since two of their groups run for over four hours on this die.
-  They were run once, on a rebuild of the closure layout (run record Repeat
-  closure run and the kit's extra DRC rules), and passed: 863 rules of the
-  main, extra and density decks, fill on the whole die, with no marker
-  counted.
+  They were run once on release 1.0's layout (run record Repeat closure run
+  and the kit's extra DRC rules), and passed: 863 rules of the main, extra
+  and density decks, fill on the whole die, with no marker counted. They have
+  not been run on the release 1.1 layout.
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
   routed signal rises above Metal5.
 
 The electrical items that run 07 left open at the psum SRAM pins (slew and
-capacitance at the slow corner) are met in the closure run, in every mode at
-both corners.
+capacitance at the slow corner) are met in release 1.1, in every mode at
+both corners (28 of 28 items).

@@ -825,9 +825,9 @@ and is scheduled ahead of the flops by the SRAM offset (about 0.8 ns at the
 slow corner). The adc_clk and spi_sclk trees start at their test clock muxes,
 which sit at their own pads; in the scan modes the muxes take core_clk from
 an early branch, so those flops arrive with the core flops. The falling-edge
-MISO flops sit behind inverters on a short branch of their own from the SPI
-mux, since the core_clk pad passes a falling edge about 0.65 ns later than a
-rising one at the slow corner.
+MISO flops sit behind inverters on a short branch of their own, one level of
+buffers driven by the SPI mux output itself, since the core_clk pad passes a
+falling edge about 0.65 ns later than a rising one at the slow corner.
 
 The test_mode net is constant in every mode but reaches the clock muxes, the
 engine gate and its copies, the reset muxes and the scan output gates, so
@@ -909,9 +909,12 @@ threshold flag is registered, as before.
 
 The tree is balanced across the gates. Placement puts each gate among its
 sinks, and the tree builder gives its output a subtree of its own. The gate's
-clock pin is then hung on a tap of its parent tree, chosen so that the median
-flop behind the gate arrives with the mean of the flops that no bank gate
-holds, within the insertion limit of 3.5 ns.
+clock pin is then hung on a tap of its parent tree, chosen so that the middle
+of the arrival range of the flops behind the gate meets the middle of the
+range of the flops that no bank gate holds, within the insertion limit of
+3.5 ns. Centring the range rather than the median keeps a gate whose sinks
+are spread, such as the group-0 dump gate beside the partial-sum channel,
+inside the others' range.
 Tree buffers are sized for their load: sg13g2_buf_2 drives a leaf cluster of
 eight flops and sg13g2_buf_8 every level above it. Only the trunk repeaters
 and the drivers of the test clock muxes' outputs are sg13g2_buf_16. Each gate's enable is checked for setup

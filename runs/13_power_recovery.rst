@@ -192,3 +192,8 @@ layout (power over the search and idle windows, IR drop, DRC, LVS, the scan
 shift simulation of the rebalanced chains), ``make handoff`` and the
 release run. The session ended while the sign-off run of this layout was
 under way, so the power goal of release 1.1 is not yet judged.
+
+The scan-mode skew miss was taken up in run 14 (release 1.1): each gate's
+flops are now centred by their arrival range, scheduled on the earliest of
+them, and the falling-edge branch lost its root buffer; group 0's gate was
+not split.

@@ -168,4 +168,14 @@ Area is standard-cell area without fillers.
      - 0
      - not routed
      - 
-     - Bank clock gates and smaller tree buffers: clock group 9.7 mW against 21.5 at the tree stage; first clean run stopped on a SPEF name fault
+     - Bank clock gates and smaller tree buffers: clock group 9.7 mW against 21.5 at the tree stage; first clean run stopped on a SPEF name fault (second clean run of 92176cb routed: scan skew 0.645 ns at slow, sign-off not finished)
+   * - :doc:`14 <14_release_1_1>` release 1.1
+     - eca352f, clean checkout
+     - GDS, sign-off, hand-off, release run, idle window
+     - +1.435 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0
+     - 0
+     - 562,885
+     - Release 1.1: SIGNOFF OPEN, only the top-layer tool row; 34.21 mW over the search (goal 44.07), 2.48 mW idle; scan skew 0.377 ns at slow
