@@ -72,14 +72,18 @@ routed-png:
 	PNG_OUT=doc/omegna_acq_routed.png klayout -zz -r flow/layout_picture.py
 
 # CI ENTRY
-# The RTL checks and the placement checks share no files, so they run side by
-# side, each in order; output is grouped by side.
-.PHONY: test-rtl test-flow
+# The bench with its mutants, the RTL's own checks and the placement checks
+# share no files, so they run side by side, each side in order; output is
+# grouped by side.
+.PHONY: test-rtl test-power test-flow
 test:
-	$(MAKE) -j2 --output-sync=recurse test-rtl test-flow
+	$(MAKE) -j3 --output-sync=recurse test-rtl test-power test-flow
 
 test-rtl:
-	$(MAKE) -j1 model mutants xprop power-checks
+	$(MAKE) -j1 model mutants
+
+test-power:
+	$(MAKE) -j1 xprop power-checks
 
 test-flow:
 	$(MAKE) -j1 ci-place early check-floorplan test-flow-checks

@@ -1,15 +1,15 @@
 Release 1.1: power recovery, clean-checkout run
 ===============================================
 
-Release 1.1 is the power recovery of run 13 (seven bank clock gates in the
-RTL, tree buffers named for their load) with two more changes to the clock
-tree, laid out from a clean checkout of commit eca352f with an empty build
-folder: ``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``, and
-beside them the release run and the idle-window run on the same build. The
-release commit adds this record, the recorded runs/signoff.csv, the SRAM
-clock table and the picture of this run's GDS; it changes no input of the
-flow, and of sign-off only the reason text of the top-layer tool row in
-signoff/pending, which now names this layout.
+Release 1.1 is commit 83730f9, tagged ``v1.1``: the power recovery of run 13
+(seven bank clock gates in the RTL, tree buffers named for their load) with
+two more changes to the clock tree, laid out from a clean checkout of commit
+eca352f with an empty build folder: ``make signoff SIGNOFF_FLAGS=--record``,
+then ``make handoff``, and beside them the release run and the idle-window
+run on the same build. The release commit adds this record, the recorded
+runs/signoff.csv, the SRAM clock table and the picture of this run's GDS; it
+changes no input of the flow, and of sign-off only the reason text of the
+top-layer tool row in signoff/pending, which now names this layout.
 
 Clock tree changes (commit eca352f)
 -----------------------------------

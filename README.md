@@ -27,12 +27,14 @@ only open item, a tool row (see Open). Every own script passed on both.
   closure run*), repeated byte for byte from commit fba5547 (run 11). Its
   power and IR rows come from run 12, the same layout judged over the search
   and idle windows (specification, Power). Release 1.0 stays buildable from
-  its tag: `git checkout v1.0`, then `make signoff`.
-- **Release 1.1**, the power recovery, tag v1.1: the layout of one
-  `make signoff SIGNOFF_FLAGS=--record` and one `make handoff` on a clean
+  its commit: `git checkout 5c2915a` (tag v1.0), then `make signoff`.
+- **Release 1.1**, the power recovery, commit 83730f9, tag v1.1: the layout
+  of one `make signoff SIGNOFF_FLAGS=--record` and one `make handoff` on a clean
   checkout of commit eca352f with an empty build folder (run record
   *Release 1.1: power recovery, clean-checkout run*, run 14). runs/signoff.csv
-  is recorded from it. The release commit adds only the records of that run.
+  is recorded from it. The release commit 83730f9 adds that run's records
+  and documentation and no flow input, so `git checkout 83730f9`, then
+  `make signoff`, rebuilds the layout from the flow inputs of eca352f.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -163,7 +165,7 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in two sides that run in parallel: the RTL side (model self-test and case check, bench with coverage and mutants, four-state run, power checks) and the placement side (flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test) |
+| `make test` | The CI test, in three sides that run in parallel: model self-test and case check, then bench with coverage and mutants; four-state run, then power checks; flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
 | `make cases` | Regenerates tests/cases from the model |
 | `make formal` | The proofs behind design review M1 |
 | `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate against tests/power/gate_bounds.txt (scripts/power_window.sh), and the chip's outputs with the bank gates held open against the gated RTL, cycle by cycle (scripts/gating_compare.sh) |
