@@ -109,6 +109,9 @@ Closed:
   and gating comparison, each seen to fail on a bad input.
 - Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
   doc/sram_clock_table.rst are generated from the release 1.1 layout.
+- CI: `make test` runs in three parallel sides; a dry run of commit 1bf92d3
+  from a clean clone with an empty HOME (.ci/run) passed in 19 minutes, on
+  this machine with nothing else running.
 - Release 1.0: commit 5c2915a, tag v1.0 (run record *Release 1.0*); the
   kit's extra DRC rules passed on its layout (run 11, 863 rules, 4 h 42 min).
 
@@ -123,10 +126,6 @@ Open:
   fails, and neither release is signed off.
 - The kit's extra DRC rules have not been run on the release 1.1 layout.
   Sign-off leaves them out at this size; on release 1.0 they took 4 h 42 min.
-- CI time: the last dry run from a clean clone with an empty HOME took
-  44 minutes beside a running flow, over the 20 minutes aimed at. `make test`
-  now runs its RTL side and its placement side in parallel; its time from a
-  clean clone is being measured.
 
 ## Hand-off
 
