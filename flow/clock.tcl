@@ -518,6 +518,16 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# Marked dont_touch again (flow/clock_detach.tcl), before any repair.
+foreach name $::spare_flops {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[[$inst findITerm CLK] getNet] getSigType] eq "CLOCK"} {
+    error "Spare flop $name is missing or on a clock net after the tree."
+  }
+  $inst setDoNotTouch 1
+}
+
 # REPAIR
 # Setup and hold in the flow's constraints. Hold in the scan modes, where the
 # test clock muxes put the SPI and ADC flops on core_clk, is repaired by the

@@ -68,3 +68,16 @@ foreach mux {u_clock_ctrl.u_adc_clk_mux.u_cell u_clock_ctrl.u_spi_clk_mux.u_cell
   $iterm disconnect
 }
 puts "Clock: [dict size $::clock_detached] pins held back from the tree"
+
+# SPARE FLOPS
+# The tree builder stops on a dont_touch register (ODB-0370), so the spare
+# flops (flow/spares.tcl) lose the mark for the tree and get it back in
+# flow/clock.tcl. Their clock pins stay tied low.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops [$inst getName]
+  }
+}
+puts "Clock: [llength $::spare_flops] spare flops free for the tree builder"

@@ -127,7 +127,7 @@ $(FLOW_RESULTS_DIR)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(addprefix $(PROJECT_DIR)/flow/,config.mk setup.tcl scan.tcl tracks.tcl fastroute.tcl)
 $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl macros.tcl macro_place_post.tcl clock_cells.tcl tie_cells.tcl)
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pdn.tcl pad_straps.tcl)
-$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl channel_release.tcl scan_stitch.tcl)
+$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl channel_release.tcl scan_stitch.tcl spares.tcl spare_sites.py)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl layer_rc.tcl)
 $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(addprefix $(PROJECT_DIR)/flow/,route.tcl trunk_guides.tcl layer_rc.tcl)
 $(FLOW_RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/detail_route.tcl

@@ -151,6 +151,8 @@ test-flow-checks:
 # project's own checks on the same layout and the tool's parasitics. Every
 # check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff-phys/full
+# The base must have every spare free; a metal revision may use some.
+SPARES_USED_OK ?= 0
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/own
 
@@ -168,6 +170,8 @@ own-checks:
 	  $(OPENROAD) scripts/$$script.tcl > $(OWN_OUT)/$$script.log 2>&1 || failed=1; \
 	  tail -n 3 $(OWN_OUT)/$$script.log; \
 	done; \
+	USED_OK=$(SPARES_USED_OK) $(OPENROAD) scripts/spare_spread.tcl > $(OWN_OUT)/spare_spread.log 2>&1 || failed=1; \
+	tail -n 5 $(OWN_OUT)/spare_spread.log; \
 	for mode in func scan_shift scan_capture; do \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner SPEF=$$(ls $(SIGNOFF_SPEF)/$$corner*.spef 2>/dev/null | head -n 1) \

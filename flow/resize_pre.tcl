@@ -1,4 +1,5 @@
-# Before the resize step: the psum channel's region is released, then the
-# scan chains are stitched by location.
+# Before the resize step: the psum channel's region is released, the scan
+# chains are stitched by location, and the spare cells are added.
 source [file join [file dirname [info script]] channel_release.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]

@@ -53,6 +53,27 @@ set power_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 # SCAN
 set scan_chain_count 4
 
+# SPARE CELLS
+# Specification, Spare cells. Every register has a complete cluster within
+# spare_reach (Manhattan, to the farthest cell of the cluster); the sites are
+# chosen to cover every register within spare_cover_radius, which leaves room
+# for the cluster's extent and the detailed placer's moves.
+set spare_reach 150.0
+set spare_cover_radius 125.0
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8                  ;# the kit's default_max_fanout
+# kind, master, count in each cluster
+set spare_cluster_kinds {
+  nand2 sg13g2_nand2_1  1
+  nor2  sg13g2_nor2_1   1
+  and2  sg13g2_and2_1   1
+  or2   sg13g2_or2_1    1
+  inv   sg13g2_inv_1    2
+  mux2  sg13g2_mux2_1   1
+  a21o  sg13g2_a21o_1   1
+  dff   sg13g2_dfrbpq_1 1
+}
+
 proc trunk_spine_x {} {
   return [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + $::trunk_spine_inset}]
 }
