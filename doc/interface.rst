@@ -206,8 +206,9 @@ Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
    * - 0x00
      - ID
      - RO
-     - 0x0AC9_LL01
-     - [31:16] 0x0AC9, [15:8] LANES, [7:0] revision 1
+     - 0x0AC9_LL02
+     - [31:16] 0x0AC9, [15:8] LANES, [7:0] revision 2 (release 1.2; 1 in
+       releases 1.0 and 1.1)
    * - 0x01
      - CTRL
      - RW
@@ -341,7 +342,9 @@ LOCK_TIME keeps its value until the next capture. If VERIFY_EN is set and no
 peak was kept, no verification buffer is taken and VERIFY_TS stays 0.
 
 Results keep their values until the next START or ``core_rst_n``; the
-engine soft reset leaves them.
+engine soft reset leaves them. From revision 2 the engine soft reset clears
+STATUS.LOCK and holds it at 0 while ENG_RST is 1 (``status_lock`` low,
+``status_irq`` following the cleared bit); revision 1 leaves LOCK set.
 
 
 Requests that meet
@@ -388,3 +391,19 @@ Requests that meet
        verification follows
    * - LOCK cleared by the host before LOCK_TIME is captured
      - The capture completes and LOCK_TIME_VALID is set
+   * - ENG_RST written while LOCK is 1 (revision 2)
+     - LOCK and ``status_lock`` fall at the edge that sets ENG_RST;
+       ``status_irq`` falls with them if LOCK was the only enabled event
+       pending, and stays high while another enabled bit is set; every result
+       register, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID included, keeps its
+       value
+   * - ENG_RST written in the cycle that verification raises LOCK (revision 2)
+     - ENG_RST wins: LOCK stays 0, unlike a host clear in that cycle. The
+       lock results are latched and the LOCK_TIME capture starts as for any
+       lock event
+   * - ENG_RST during a LOCK_TIME capture (revision 2)
+     - The capture completes and LOCK_TIME_VALID is set, as after a host
+       clear; LOCK stays 0
+   * - ENG_RST written back to 0 (revision 2)
+     - LOCK stays 0 until the next verification raises it; a host access in
+       the first cycle after is served as usual

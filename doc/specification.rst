@@ -174,7 +174,10 @@ is taken.
 Lock-time capture
 ~~~~~~~~~~~~~~~~~
 
-When LOCK rises, the core toggles a capture request into the adc_clk domain.
+At a lock event (the verification pass that sets LOCK), the core toggles a
+capture request into the adc_clk domain. The event starts the capture even
+where an engine soft reset in the same cycle keeps LOCK at 0 (Status and
+interrupt).
 At the first adc_clk edge after the request has passed the synchronizer, the
 front end copies the sample counter into a held register and toggles an
 acknowledge back. The core then copies the held value into LOCK_TIME and sets
@@ -490,6 +493,21 @@ its bit wins, so the bit stays set. ``status_irq`` is the OR of the event bits
 and their enables, and ``status_lock`` is the LOCK bit. Both are driven from
 registers.
 
+From revision 2 the engine soft reset clears LOCK. LOCK is 0 in every cycle
+in which CTRL.ENG_RST is 1: the edge that sets ENG_RST also clears LOCK, so
+``status_lock`` falls with it, and a lock event in any cycle that ends with
+ENG_RST at 1 (the cycle of the write included) leaves LOCK at 0. Here, unlike
+a host clear, the soft reset wins over the event. ``status_irq`` follows the
+cleared bit at the same edge: it falls if LOCK was the only enabled event
+pending, and stays high while another enabled bit is set. Nothing else
+changes: LOCK_PHASE, LOCK_INFO, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID keep
+their values, a lock event still latches the lock results and starts the
+LOCK_TIME capture (see Lock-time capture), and a capture in flight completes
+as it does after a host clear. Once ENG_RST is 0 again, LOCK stays 0 until a
+verification raises it. The reason is the board: the modem reads
+``status_lock`` as the engine's present lock, and once the host has reset
+the engine a lock from the previous search is stale.
+
 
 Pipeline rules
 --------------
@@ -579,9 +597,10 @@ Resets
        capture handshake
      - 200 ns (four adc_clk periods); SPI cannot write it shorter
    * - Engine soft reset (CTRL.ENG_RST = 1)
-     - Search and verification sequencers and the whole engine datapath. The
-       register file, the result registers and the buffer handshake keep their
-       state.
+     - Search and verification sequencers and the whole engine datapath, and
+       from revision 2 STATUS.LOCK, held at 0 while ENG_RST is 1. The rest of
+       the register file, the result registers and the buffer handshake keep
+       their state.
      - 80 ns (eight core_clk cycles, the gated clock's restart)
    * - SPI framing (``spi_cs_n`` high)
      - The bit counter and the shift register
@@ -758,6 +777,107 @@ full one and push the port logic round psum0.
 Each scan output gate (an AND with test_mode) stands at the core edge in front
 of its pad. Its output is constant in functional mode, so it gets no repair
 there, and the long wire is the chain end's, which is live in every mode.
+
+Spare cells
+-----------
+
+The base layout of release 1.2 carries spare cells, so that a logic fix after
+tape-out needs new metal and via masks only. They are added after global
+placement (the scan chains are stitched first, so no spare joins a chain) and
+kept through repair, the trees and routing.
+
+Mix. A metal fix most often gates a register's next state with a new
+condition (an AND or OR on its D input), inverts a signal, selects between
+two (a 2:1 mux, which with one input tied low is also an AND with an inverted
+input), merges an enable (AND-OR), or adds a state bit. Each cluster
+therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each cluster
+   * - Two-input NAND
+     - sg13g2_nand2_1
+     - 1
+   * - Two-input NOR
+     - sg13g2_nor2_1
+     - 1
+   * - Two-input AND
+     - sg13g2_and2_1
+     - 1
+   * - Two-input OR
+     - sg13g2_or2_1
+     - 1
+   * - Inverter
+     - sg13g2_inv_1
+     - 2
+   * - 2:1 mux
+     - sg13g2_mux2_1
+     - 1
+   * - AND-OR (A1 & A2 | B1)
+     - sg13g2_a21o_1
+     - 1
+   * - Flop with reset
+     - sg13g2_dfrbpq_1
+     - 1
+   * - Tie low
+     - sg13g2_tielo
+     - 3
+
+The nine spares have 19 inputs. Every input is tied low through the
+cluster's own tie cells, at most 8 inputs to a tie (the kit's fanout limit),
+so three tie cells serve a cluster. A spare flop is held in reset, its clock
+pin tied low: it is on no clock tree and in no chain. Spares, ties and tie
+nets are dont_touch, so that repair neither resizes nor removes them.
+
+Spread. Every register of the design (every sequential cell but the SRAMs
+and the spares) has a complete cluster within 150 um, Manhattan, to the
+cluster's farthest cell; a fix then adds at most about 150 um of wire to the
+path it changes, well inside the 10 ns period. The sites are chosen from the
+placed registers: a greedy cover picks, from points on a 10 um grid outside
+the SRAMs and their halo, the one whose Manhattan diamond of radius 125 um
+holds the most registers not yet covered, until every register is covered,
+and then drops any site that others make redundant. The 25 um between the
+cover radius and the limit leave room for the cluster's own extent (its cells
+lie in rows about 16 um wide) and the detailed placer's moves.
+
+Count. On the placement of release 1.1 this gave 68 clusters for 4,708
+registers: 612 spares, 1.9% of the 32,316 standard cells, with 204 tie
+cells on top (2.5% with them). The project's spread measurement reports the
+clusters, the cells by kind and the worst register-to-cluster distance on the
+placed base; the base's run record gives its figures.
+
+Metal revision
+--------------
+
+Revision 2 changes two things in metal only, on the spares of the base:
+
+- the engine soft reset clears LOCK (Status and interrupt);
+- the ID register reads revision 2: 0x0AC9_2002 at LANES = 32.
+
+Every cell stays where the base has it, fill cells too, and no cell is added,
+removed, moved or resized. The clock tree, the pins and the layers that the
+change leaves alone are kept; TopMetal1 and TopMetal2 (the clock spine and
+power) and their vias are never touched. The changed logic and the spares it
+uses are found by query from register and net names, and only the nets whose
+pins change are routed again.
+
+The change in gates, on the base's netlist:
+
+- LOCK. The next state of STATUS.LOCK is its old next state AND NOT the value
+  that CTRL.ENG_RST takes at the same edge. The old next-state net also feeds
+  the ``status_irq`` register, so every load of it moves to the gated net,
+  and the interrupt follows the cleared bit.
+- ID. A read of address 0 loads the read-data register with the ID. With
+  READ0 = ``host_req`` AND NOT ``host_write`` AND address = 0, bit 0 of the
+  read-data register's next state is ANDed with NOT READ0 and bit 1 is ORed
+  with READ0, which turns revision 1 into revision 2 and changes no other
+  read.
+
+The spares used, their places and the timing of the changed paths at both
+corners are in the revision's run record.
 
 Power
 -----
