@@ -299,3 +299,253 @@ made yet, the last column says so, and the README lists it as open.
      - Power run over the search window, side by side with release 1.0:
        34.21 mW against 51.85 mW on the release 1.1 layout (run 14), of
        which the clock trees 6.97 mW against 19.54 mW
+
+
+Metal revision review
+---------------------
+
+The metal revision of release 1.2 (specification, Metal revision) was
+reviewed once, before its RTL change and its ECO script were written, from the
+requirements, the specification, the change and the spare plan alone. The
+review asked about ENG_RST set and cleared around lock events and LOCK_TIME
+captures, core reset and the first cycles after it, the test modes, the spares
+that the change needs and where they stand, the timing of the changed paths at
+both corners, and the layers and masks that the change touches. Its findings,
+V1 to V14, are below with the fix that the specification or the ECO now
+carries. Distances and delays in the findings are the review's estimates, not
+measurements. Where a covering run has not been made, the last column says
+so, and the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - CTRL is in the configuration bank, whose gate passes only on a host
+       write, so the D pin of ENG_RST equals the value that the bit takes only
+       at edges where the gate passes. Between writes the pin can differ from
+       ENG_RST. If it carries the held write data, a CTRL write with bit 1 set
+       drives it high from the end of the frame until the request reaches the
+       core two or three cycles later. A LOCK gated on that pin falls early,
+       and a lock event in those cycles is lost.
+     - High
+     - The specification defines the term as write data bit 1 at an edge
+       that writes CTRL and the present ENG_RST at every other edge. The
+       flop's D logic holds that value, because its write decode includes
+       the request (the clock gate only saves power), so the ECO takes the D
+       net and the equivalence check proves the choice.
+     - Sign-off equivalence of the ECO netlist against the revision 2 RTL,
+       and bench run ``resets`` with a lock event in each cycle between the
+       end of a CTRL write frame and the edge at which it lands, not yet run
+   * - V2
+     - The plan moves every load of the old next-state net of LOCK to the
+       gated net. If the lock-time capture request, the latch enable of the
+       lock results or the flag behind LOCK_TS hangs on that net, an ENG_RST
+       in the lock cycle also drops the capture and the results, against
+       Lock-time capture. If flat synthesis folded the LOCK term of
+       ``status_irq`` into the interrupt's own logic, no single net carries it
+       and the interrupt keeps the bit.
+     - High
+     - Only the D input of STATUS.LOCK and the LOCK term of ``status_irq``
+       move. The ECO lists the loads of the old net on the base and stops if
+       the ``status_irq`` register does not take LOCK through that net,
+       because the change then needs its own gate in the interrupt term.
+     - Sign-off equivalence against the revision 2 RTL, and bench run
+       ``lock`` with ENG_RST landing in the lock cycle (LOCK and
+       ``status_lock`` stay low, lock results latched, LOCK_TIME_VALID set),
+       not yet run
+   * - V3
+     - When ENG_RST wins over the lock event, LOCK never rises. The interface
+       says that LOCK_TS reads VERIFY_TS once LOCK has been raised since the
+       last START, and Lock-time capture ties LOCK_TIME to the rising edge of
+       ``status_lock``, which does not occur. The testbench cannot tell
+       whether LOCK_TS should then read VERIFY_TS or 0, nor what LOCK_TIME
+       marks.
+     - Medium
+     - The specification states that a lock event makes LOCK_TS read
+       VERIFY_TS whether or not ENG_RST keeps LOCK at 0. LOCK_TIME is
+       captured where LOCK rises, so an overridden event starts no capture
+       and LOCK_TIME and LOCK_TIME_VALID keep their values. The base built
+       the capture request's toggle from the lock event, so the ECO holds
+       that register with a spare mux2 where ENG_RST's next value is 1.
+     - Bench run ``lock`` with ENG_RST in the lock cycle, LOCK_TS and
+       LOCK_TIME checked against the model, not yet run
+   * - V4
+     - An ENG_RST that lands one edge after the lock edge leaves LOCK high for
+       one core_clk cycle. ``status_lock`` and ``status_irq`` then carry a
+       10 ns pulse into 10 pF. The port budget gives a 20 ns maximum and no
+       minimum, and rise and fall differ, so the board may see the pulse
+       shortened or not at all, while LOCK_TIME_VALID is set for it.
+     - Low
+     - The specification states that LOCK can be high for a single core_clk
+       cycle, and that the modem must take a lock it did not see at the pin
+       from LOCK_TIME_VALID and the lock results.
+     - Bench run ``lock`` with ENG_RST landing at each edge from three before
+       to three after the lock edge, ``status_lock`` and ``status_irq``
+       checked in every cycle, not yet run
+   * - V5
+     - A LOCK_TIME capture takes up to about 25 core_clk cycles after the
+       lock edge (four adc_clk periods and the acknowledge), and BUSY can
+       fall within that time. A CTRL write of 0x3 (ADC_RST and ENG_RST) that
+       lands then is accepted, and the ADC soft reset clears the capture
+       handshake, so the capture that the revision says completes is cut. A
+       START that lands then clears LOCK_TIME_VALID before the old capture
+       sets it again.
+     - Low
+     - The specification states the outcome that the base gives in both
+       cases, because the revision changes neither path, and the testbench
+       checks it.
+     - Bench run ``lock`` with a CTRL write of 0x3 and with START landing
+       during a capture, not yet run
+   * - V6
+     - A host clear of LOCK and an ENG_RST write cannot land in one cycle,
+       because each frame makes one access and two writes land more than
+       4 us apart. No lock event can meet the edge at which ENG_RST falls,
+       because the sequencers are in reset until then. A core reset during or
+       just after ENG_RST clears CTRL and LOCK together, and every input of
+       the new gate then comes from reset registers.
+     - Low
+     - None needed. The frame spacing and the reset values, which the
+       revision keeps, settle every case.
+     - Bench run ``resets`` with a core reset while ENG_RST is 1 and in the
+       cycle after it falls, then the first frame, and the four-state run
+       after reset, not yet run
+   * - V7
+     - The soft resets are masked in the test modes, but the plan gates LOCK
+       with ENG_RST unmasked. In scan_capture a 1 shifted into ENG_RST makes
+       LOCK and ``status_irq`` capture 0. An RTL that writes the clear with
+       the masked soft reset differs from the ECO whenever ``test_mode`` is
+       1, and equivalence fails. The Resets section, which Clock gating cites
+       for the mask, does not state it.
+     - Medium
+     - The specification states the mask in Resets, and that the LOCK clear
+       is a next-state term, not a reset, and is not masked by
+       ``test_mode``. The ECO then adds no load to the ``test_mode`` tree. In
+       scan_shift the flops take their scan inputs and no spare is on a
+       chain, so shift is unchanged.
+     - Sign-off equivalence with ``test_mode`` free, and the scan shift
+       simulation through every chain, not yet run
+   * - V8
+     - The interface says only that a crossing is seen within three cycles,
+       not at which core_clk edge a write lands after its 40th SCLK rising
+       edge. The bench then cannot aim ENG_RST at the lock edge. A one-cycle
+       pulse on ``status_lock`` fits both ENG_RST landing one edge late and a
+       mutant in which the event wins or the clear uses the ENG_RST output,
+       so those mutants survive. The interface also says that a host access
+       in the first cycle after ENG_RST falls is served, but at the minimum
+       frame timing the next request comes about 95 core_clk cycles later.
+     - Medium
+     - The interface names the next frame as the first access after ENG_RST
+       falls. The bench aims ENG_RST at the lock edge by watching the
+       request inside the chip, and checks only registers and pins.
+     - Bench run ``resets`` aiming ENG_RST at each edge around the lock edge,
+       and the mutant run on the revision 2 RTL, not yet run
+   * - V9
+     - Neither document defines ``host_req``, ``host_write`` or the address
+       register, or the edge at which the read-data register loads. If it
+       loads one edge after the request, the forced bits land on the wrong
+       edge. The read before then gets bits 1 and 0 overwritten, and the ID
+       read still returns revision 1. READ0 also has to match exactly the
+       condition under which the base selects the ID, or other reads change.
+     - Medium
+     - The specification names the request, write flag and address
+       registers and the edge at which read data loads. The ECO finds every
+       register by its name, and the equivalence check proves the patched
+       read-data inputs against the revised RTL.
+     - Sign-off equivalence against the revision 2 RTL, and bench run ``spi``
+       reading ID as the first frame after reset and after a read of every
+       other listed address, not yet run
+   * - V10
+     - READ0 has nine literals, eight inverted, so the listed kinds need
+       eight two-input gates for it and two more for bits 0 and 1, ten in all
+       (for example two each of nor2, or2, and2, a21o as an OR, and mux2
+       with one input left on its tie). A cluster holds one of each, so the
+       ID change uses two clusters. LOCK needs an AND with an inverted input
+       (inv and and2, or mux2) and, with the select of V1, another mux2, so
+       a third cluster near STATUS and CTRL. The spread guarantees one
+       cluster within 150 um of each register, not two. With cover diamonds
+       of 125 um the next cluster is about 250 um away, and the nine inputs
+       come from SPI and core registers that need not share one diamond.
+     - Medium
+     - The ECO chooses clusters by the pins of each change rather than by one
+       register, and lifts dont_touch only from the spares it uses and their
+       tie nets. The specification states the 150 um bound per register and
+       not per fix.
+     - Spare spread measurement on the placed base, with the distance from
+       the request, write flag, address and read-data registers to their two
+       nearest clusters, and the spares by kind that the ECO used, not yet
+       run
+   * - V11
+     - The address path to read-data bits 0 and 1 crosses five spares, the
+       request path two and the LOCK path up to three, each a _1 cell
+       driving 150 to 250 um. At a few tenths of a nanosecond a stage at
+       slow this adds up to about 2 ns, which fits the period only if the
+       base paths into those bits have that slack, and the plan gives none.
+       The new loads also slow ``host_req`` and the old LOCK net toward
+       their other loads, the configuration gate's enable among them. For
+       hold, ENG_RST behind the configuration gate reaches STATUS.LOCK on the
+       ungated clock through one or two spares, a short path between two
+       clock branches, and the ECO cannot add a hold buffer.
+     - Medium
+     - Sign-off times every changed path in all three modes at both corners
+       on the revision, and the run record lists the changed endpoints. A
+       hold miss there would be mended only with spare inverter pairs or a
+       longer route, so the hold buffer share stays as on the base.
+     - Sign-off setup and hold in func, scan_shift and scan_capture at slow
+       and fast on the revision, with the changed endpoints listed against
+       the base, not yet run
+   * - V12
+     - The value ENG_RST takes at a write edge is the SPI-held write data, so
+       the LOCK change adds paths from the spi_sclk domain into STATUS.LOCK
+       and ``status_irq``, endpoints that no SPI path reached before. READ0
+       adds gates on the paths from the held address and write flag into
+       read data. In func these are covered only if the SPI crossing
+       exception reaches the new endpoints. In scan_capture the SPI flops run
+       on core_clk, so the same paths are single-cycle paths at 10 ns.
+     - Medium
+     - The revision's constraints cover the new endpoints under the existing
+       written reason (held data stable while the request crosses), and the
+       crossings check accepts them as qualified by the request. In
+       scan_capture they are timed for setup and hold like any core_clk
+       path.
+     - Sign-off crossings check on the ECO netlist, the unconstrained
+       endpoint check, and timing in scan_capture at both corners, not yet
+       run
+   * - V13
+     - Clock nets above the leaves route on Metal2 to Metal5 like signals,
+       and the plan lets the router change other nets where it must. A
+       reroute of a clock net or of the Metal5 trunk leg moves insertion and
+       skew. Antenna repair by diode insertion adds a cell, which the
+       revision forbids, so a long new route to a spare input can be fixed
+       only by a change of layer.
+     - Medium
+     - The ECO routes on Metal2 to Metal5, below the trunk's spine and the
+       power straps, and stops on any antenna fault instead of adding a
+       diode. Clock nets are not fixed against rip-up; the frozen clock-tree
+       check and the insertion and skew script show whether any moved.
+     - Frozen check of cells, places and clock routing against the base,
+       sign-off antenna check, and the insertion and skew script in every
+       mode at both corners, not yet run
+   * - V14
+     - The plan names no layers and keeps unchanged ones only where the
+       router allows. A spare's pins are on Metal1 and its tie connection
+       must be cut, so Metal1 and Via1 change in nearly every case, and a
+       router free to use Metal1 to Metal5 can change nine masks (Metal1 to
+       Metal5, Via1 to Via4). Metal fill is not mentioned. If the GDS step
+       fills the revision afresh, the fill on TopMetal1 and TopMetal2 changes
+       and their masks with it.
+     - High
+     - The ECO's router stays on Metal2 to Metal5, so TopVia1, TopMetal1,
+       TopVia2 and TopMetal2 are held, and the frozen check names them. The
+       fill of each metal layer is drawn from that layer's own shapes, so a
+       layer without a changed wire gets the same fill. The layers that do
+       change are the revision's masks, listed by the GDS comparison.
+     - The project's GDS layer comparison against the base, listing the
+       layers that differ and showing the front-end layers, Cont, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2 with their fill unchanged, and DRC
+       density on the revision, not yet run

@@ -337,7 +337,8 @@ START is accepted only while the engine is idle and ENG_RST is 0. It clears
 SEARCH_DONE, LOCK, NO_LOCK and LOCK_TIME_VALID, and every result register
 (SEARCH_TS to LOCK_INFO and PEAK_COUNT to PEAK7) but LOCK_TIME, and sets BUSY
 until the search, and verification if enabled, have ended. LOCK_TS reads
-VERIFY_TS once LOCK has been raised since the last START, and 0 before that.
+VERIFY_TS once a lock event has occurred since the last START (from revision
+2 also one that ENG_RST kept from setting LOCK), and 0 before that.
 LOCK_TIME keeps its value until the next capture. If VERIFY_EN is set and no
 peak was kept, no verification buffer is taken and VERIFY_TS stays 0.
 
@@ -398,12 +399,15 @@ Requests that meet
        register, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID included, keeps its
        value
    * - ENG_RST written in the cycle that verification raises LOCK (revision 2)
-     - ENG_RST wins: LOCK stays 0, unlike a host clear in that cycle. The
-       lock results are latched and the LOCK_TIME capture starts as for any
-       lock event
+     - ENG_RST wins: LOCK stays 0, unlike a host clear in that cycle, and no
+       LOCK_TIME capture starts, so LOCK_TIME and LOCK_TIME_VALID keep their
+       values. The lock results are latched and LOCK_TS reads VERIFY_TS, as
+       for any lock event
    * - ENG_RST during a LOCK_TIME capture (revision 2)
      - The capture completes and LOCK_TIME_VALID is set, as after a host
-       clear; LOCK stays 0
+       clear; LOCK stays 0. A write that also sets ADC_RST cuts the capture
+       through the ADC soft reset, and a START clears LOCK_TIME_VALID, as in
+       revision 1
    * - ENG_RST written back to 0 (revision 2)
-     - LOCK stays 0 until the next verification raises it; a host access in
-       the first cycle after is served as usual
+     - LOCK stays 0 until the next verification raises it; the next host
+       access, at the earliest the next frame, is served as usual

@@ -174,10 +174,9 @@ is taken.
 Lock-time capture
 ~~~~~~~~~~~~~~~~~
 
-At a lock event (the verification pass that sets LOCK), the core toggles a
-capture request into the adc_clk domain. The event starts the capture even
-where an engine soft reset in the same cycle keeps LOCK at 0 (Status and
-interrupt).
+When LOCK rises, the core toggles a capture request into the adc_clk domain.
+From revision 2 a lock event that the engine soft reset overrides does not
+raise LOCK and starts no capture (Status and interrupt).
 At the first adc_clk edge after the request has passed the synchronizer, the
 front end copies the sample counter into a held register and toggles an
 acknowledge back. The core then copies the held value into LOCK_TIME and sets
@@ -499,14 +498,25 @@ in which CTRL.ENG_RST is 1: the edge that sets ENG_RST also clears LOCK, so
 ENG_RST at 1 (the cycle of the write included) leaves LOCK at 0. Here, unlike
 a host clear, the soft reset wins over the event. ``status_irq`` follows the
 cleared bit at the same edge: it falls if LOCK was the only enabled event
-pending, and stays high while another enabled bit is set. Nothing else
-changes: LOCK_PHASE, LOCK_INFO, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID keep
-their values, a lock event still latches the lock results and starts the
-LOCK_TIME capture (see Lock-time capture), and a capture in flight completes
-as it does after a host clear. Once ENG_RST is 0 again, LOCK stays 0 until a
+pending, and stays high while another enabled bit is set. The soft reset
+clears nothing else: LOCK_PHASE, LOCK_INFO, LOCK_TS, LOCK_TIME and
+LOCK_TIME_VALID keep their values, and a LOCK_TIME capture in flight completes
+as it does after a host clear. Since LOCK does not rise, a lock event that
+ENG_RST overrides starts no LOCK_TIME capture (see Lock-time capture), so
+LOCK_TIME and LOCK_TIME_VALID keep their values; the lock results and the
+flag behind LOCK_TS, which the event itself latches, take the event's values
+as usual. Once ENG_RST is 0 again, LOCK stays 0 until a
 verification raises it. The reason is the board: the modem reads
 ``status_lock`` as the engine's present lock, and once the host has reset
 the engine a lock from the previous search is stale.
+
+The clear is a term of LOCK's next state, not a reset, so the test-mode mask
+of the soft resets does not apply to it: in scan_capture a 1 in ENG_RST clears
+LOCK too. A lock event that ENG_RST keeps from setting LOCK still makes
+LOCK_TS read VERIFY_TS. An ENG_RST that lands one edge
+after a lock leaves LOCK, ``status_lock`` and ``status_irq`` high for a single
+core_clk cycle; the modem takes such a lock from LOCK_TIME_VALID and the lock
+results.
 
 
 Pipeline rules
@@ -570,7 +580,9 @@ In func mode ``test_mode`` and ``scan_en`` are 0. In scan_shift both are 1 and
 the clock muxes put the adc_clk and spi_sclk domains on core_clk. In
 scan_capture ``test_mode`` is 1 and ``scan_en`` 0, at the functional period.
 In both test modes the reset synchronizers are bypassed so that ``core_rst_n``
-drives every reset directly.
+drives every reset directly, and the soft resets are masked: CTRL.ADC_RST and
+CTRL.ENG_RST reset nothing while ``test_mode`` is 1, so a control bit shifted
+through a chain resets no flop.
 
 The engine's datapath (replay, NCO, code generator, lanes, psum buffer, FFT,
 magnitude, grid accumulation and peaks) runs on a clock gated by
@@ -834,8 +846,9 @@ nets are dont_touch, so that repair neither resizes nor removes them.
 
 Spread. Every register of the design (every sequential cell but the SRAMs
 and the spares) has a complete cluster within 150 um, Manhattan, to the
-cluster's farthest cell; a fix then adds at most about 150 um of wire to the
-path it changes, well inside the 10 ns period. The sites are chosen from the
+cluster's farthest cell. A fix that fits in one cluster then adds at most
+about 150 um of wire to the path it changes, well inside the 10 ns period; a
+larger fix also takes the next clusters, about 250 um apart. The sites are chosen from the
 placed registers: a greedy cover picks, from points on a 10 um grid outside
 the SRAMs and their halo, the one whose Manhattan diamond of radius 125 um
 holds the most registers not yet covered, until every register is covered,
@@ -867,14 +880,26 @@ pins change are routed again.
 The change in gates, on the base's netlist:
 
 - LOCK. The next state of STATUS.LOCK is its old next state AND NOT the value
-  that CTRL.ENG_RST takes at the same edge. The old next-state net also feeds
-  the ``status_irq`` register, so every load of it moves to the gated net,
-  and the interrupt follows the cleared bit.
-- ID. A read of address 0 loads the read-data register with the ID. With
-  READ0 = ``host_req`` AND NOT ``host_write`` AND address = 0, bit 0 of the
-  read-data register's next state is ANDed with NOT READ0 and bit 1 is ORed
-  with READ0, which turns revision 1 into revision 2 and changes no other
-  read.
+  that CTRL.ENG_RST takes at the same edge. CTRL sits behind the host-write
+  clock gate, but the D input of ENG_RST's flop holds its present value at
+  every edge but one that writes CTRL, where it takes write bit 1, so that
+  input is the value wanted whenever the core is out of reset. The old
+  next-state net has two loads, the D input of STATUS.LOCK and a gate of the
+  ``status_irq`` register's next state; both move to the gated net, so the
+  interrupt follows the cleared bit. The ECO stops if the net has any other
+  load. The lock-time request toggles where LOCK rises, but synthesis built
+  its toggle from the lock event rather than from this net, so its register
+  keeps its present value at an edge where ENG_RST's next value is 1 (a 2:1
+  mux on its D input). The lock results and the flag behind LOCK_TS are
+  latched by the lock event and do not change.
+- ID. The SPI block presents each accepted frame to the core as a request
+  (``host_req``, one core_clk cycle) with the frame's command held beside it
+  (``host_write`` and the 7-bit address ``host_addr``), and the read-data
+  register loads the read value at the edge that ends the request cycle. With
+  READ0 = ``host_req`` AND NOT ``host_write`` AND ``host_addr`` = 0, bit 0 of
+  the read-data register's next state is ANDed with NOT READ0 and bit 1 is
+  ORed with READ0, which turns revision 1 into revision 2 and changes no
+  other read.
 
 The spares used, their places and the timing of the changed paths at both
 corners are in the revision's run record.

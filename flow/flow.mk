@@ -199,3 +199,84 @@ own-checks:
 	  --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/scan_shift.log; \
 	exit $$failed
+
+# METAL REVISION
+# Release 1.2 is revision 2 of a base that carries spare cells. The base is
+# rebuilt from its own commit in build/base, with its own build folder, and
+# flow/eco_metal.tcl patches its routed database in metal only. The revision
+# keeps the base's timing constraints, and its synthesis for the equivalence
+# check is this tree's, from the revised RTL. make revision-signoff does all
+# of it from a clean checkout.
+BASE_COMMIT = 82005c7a2cb67b6222c9e03d9038d0fb9da0d283
+BASE_TREE = $(FLOW_ROOT)/build/base
+BASE_RESULTS = $(BASE_TREE)/build/flow/results/ihp-sg13g2/omegna_acq/base_eco
+REV_VARIANT = rev2
+REV_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/omegna_acq/$(REV_VARIANT)
+REV_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/omegna_acq/$(REV_VARIANT)
+REV_RUN = $(ORFS) FLOW_VARIANT=$(REV_VARIANT)
+REV_GDS = $(REV_RESULTS)/omegna_acq.gds
+# Layers that the revision may change: its masks.
+REV_LAYERS = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+
+.PHONY: base-tree base-gds base-signoff revision revision-gds revision-signoff revision-run revision-checks
+
+$(BASE_TREE)/.commit:
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)/build
+	cd $(FLOW_ROOT) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	echo $(BASE_COMMIT) > $@
+
+base-tree: $(BASE_TREE)/.commit
+
+base-gds: base-tree
+	$(MAKE) -C $(BASE_TREE) gds
+
+base-signoff: base-tree
+	$(MAKE) -C $(BASE_TREE) signoff
+
+$(REV_RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.odb $(addprefix $(FLOW_ROOT)/flow/,eco_metal.tcl setup.tcl route.tcl)
+	rm -rf $(REV_RESULTS) $(REV_LOGS)
+	mkdir -p $(REV_RESULTS) $(REV_LOGS)
+	cd $(BASE_RESULTS) && cp -p 5_route.sdc 6_1_fill.sdc mem.json clock_period.txt $(REV_RESULTS)/
+	cp -p $(BASE_RESULTS)/6_final.odb $(REV_RESULTS)/base.odb
+	cp -p $(BASE_RESULTS)/omegna_acq.gds $(REV_RESULTS)/base.gds
+	$(REV_RUN) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  ECO_IN=$(REV_RESULTS)/base.odb ECO_OUT=$@ ECO_REPORT=$(REV_RESULTS)/metal_eco.txt
+	grep -q "^METAL ECO DONE" $(REV_LOGS)/6_0_metal_eco.log
+
+revision: $(REV_RESULTS)/6_1_fill.odb
+
+# The revised RTL's synthesis stands beside the patched database, for the
+# equivalence check.
+revision-gds: revision
+	$(ORFS) synth
+	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(REV_RESULTS)/1_2_yosys.v
+	$(REV_RUN) do-6_final.sdc do-6_report
+	$(REV_RUN) do-gds
+	cd $(FLOW_ROOT) && $(KLAYOUT_KIT) GDS_IN=$(REV_RESULTS)/6_final.gds DEF_IN=$(REV_RESULTS)/6_final.def GDS_OUT=$(REV_GDS) \
+	  klayout -n sg13g2 -zz -r flow/gds_finish.py 2>&1 | tee $(REV_LOGS)/6_seal_fill.log
+	test -s $(REV_GDS)
+	cd $(FLOW_ROOT) && GDS_IN=$(REV_GDS) PNG_OUT=$(FLOW_REPORTS)/omegna_acq_rev2.png klayout -zz -r flow/layout_picture.py
+
+REV_SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff-phys/rev2
+revision-run:
+	mkdir -p $(dir $(REV_SIGNOFF_OUT))
+	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq_rev2.toml -D variant=$(REV_VARIANT) -j 8 $(SIGNOFF_FLAGS) --out $(REV_SIGNOFF_OUT) 2>&1 | tee $(REV_SIGNOFF_OUT).log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(REV_SIGNOFF_OUT).log
+
+# The own checks of the base, on the revision, and the layer comparison with
+# the base's GDS.
+revision-checks:
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) own-checks ECO_VARIANT=$(REV_VARIANT) SPARES_USED_OK=1 \
+	  SIGNOFF_OUT=$(REV_SIGNOFF_OUT) OWN_OUT=$(FLOW_ROOT)/build/signoff-phys/rev2-own \
+	  FLOW_VARIANT_REPORTS=$(BASE_TREE)/build/flow/reports/ihp-sg13g2/omegna_acq/base || status=1; \
+	cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/gds_layer_diff.py $(REV_RESULTS)/base.gds $(REV_GDS) --allow $(REV_LAYERS) \
+	  --report $(FLOW_ROOT)/build/signoff-phys/rev2-own/gds_layer_diff.txt || status=1; \
+	exit $$status
+
+revision-signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) base-gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) revision-gds
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) revision-run || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) revision-checks || status=1; exit $$status

@@ -104,7 +104,8 @@ module reg_file #(
   localparam logic [6:0] ADDR_GRID_PTR    = 7'h30;
   localparam logic [6:0] ADDR_GRID_DATA   = 7'h31;
 
-  localparam logic [31:0] ID_VALUE = {16'h0AC9, 8'(LANES), 8'h01};
+  // Revision 2: the engine soft reset clears LOCK (specification, Metal revision).
+  localparam logic [31:0] ID_VALUE = {16'h0AC9, 8'(LANES), 8'h02};
 
   // REQUEST DECODE
   logic host_wr;
@@ -227,6 +228,12 @@ module reg_file #(
   logic [4:0] irq_en;
   logic [4:0] irq_en_next;
   logic       search_start;
+  logic       eng_soft_rst_next;
+
+  // The value CTRL.ENG_RST takes at this edge. LOCK is 0 in every cycle in
+  // which ENG_RST is 1, so the edge that sets ENG_RST clears LOCK, and the
+  // soft reset wins over a lock event.
+  assign eng_soft_rst_next = (host_wr && host_addr == ADDR_CTRL) ? host_wdata[1] : eng_soft_rst;
 
   assign search_start = start_wr && start_ok;
   assign status_events = {write_ignored, evt_drop, evt_no_lock, evt_lock, evt_search_done};
@@ -240,6 +247,9 @@ module reg_file #(
       status_clear = status_clear | 5'b00111;
     end
     status_next = (status_sticky & ~status_clear) | status_events;
+    if (eng_soft_rst_next) begin
+      status_next[1] = 1'b0;
+    end
 
     irq_en_next = irq_en;
     if (host_wr && host_addr == ADDR_IRQ_EN) begin
