@@ -304,6 +304,22 @@ own clock must synchronize them. Both are low from a core reset until an
 event sets them, and the host clears them by writing 1 to the STATUS bits
 behind them.
 
+From release 1.2 (ID revision 2), the engine soft reset also clears LOCK:
+``status_lock`` falls at the core_clk edge that sets CTRL.ENG_RST and stays
+low while the bit is set, and ``status_irq`` falls with it unless another
+enabled event is pending. The modem can therefore read ``status_lock`` as the
+engine's present lock. If ENG_RST lands one cycle after a lock,
+``status_lock`` and ``status_irq`` are high for a single 10 ns cycle, which
+the 20 ns output bound does not promise to show at the board; the lock is then
+still recorded in LOCK_TIME_VALID, LOCK_TS and the lock results.
+
+Host software tells the revisions apart by the ID register's low byte (1 for
+releases 1.0 and 1.1, 2 for release 1.2). On revision 1 the host clears a
+stale LOCK itself, by writing 1 to STATUS bit 1 after it sets ENG_RST. On
+revision 2 that write is harmless and can stay in the driver. A lock event
+that ENG_RST overrides in the same cycle leaves LOCK at 0 and starts no
+LOCK_TIME capture, so LOCK_TIME and LOCK_TIME_VALID keep their values.
+
 
 Reset
 -----
@@ -326,7 +342,8 @@ clock after the pin rises. The soft resets are bits of CTRL.
        buffer records and the lock-time handshake
      - 200 ns (four adc_clk periods)
    * - CTRL.ENG_RST = 1
-     - Search and verification sequencers and the engine datapath
+     - Search and verification sequencers and the engine datapath; from
+       release 1.2 also STATUS.LOCK, held at 0 while the bit is set
      - 80 ns (eight core_clk cycles, the restart of the gated clock)
    * - spi_cs_n high
      - The SPI bit counter and shift register

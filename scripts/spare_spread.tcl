@@ -68,6 +68,10 @@ foreach inst [$block getInsts] {
     if {[$master getName] ne $spare_tie_master} {
       fail "$name is a [$master getName], not a $spare_tie_master"
     }
+    set tie_net [[$inst findITerm L_LO] getNet]
+    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
+      fail "the net of $name is missing or not dont_touch"
+    }
     continue
   }
   incr spare_total
