@@ -43,10 +43,17 @@ formal:
 -include flow/handoff.mk
 
 # SIGN-OFF
-# Rebuilds the layout from synthesis to GDS, then runs the sign-off tool and
-# the project's own checks. Both always run, and either failing fails it.
-.PHONY: signoff
+# Release 1.2 is a metal revision: make signoff rebuilds the base from its own
+# commit, runs the metal ECO on it and signs off the revision, with the
+# project's own checks and the layer comparison (flow/flow.mk, METAL
+# REVISION). make signoff-layout lays this tree's RTL out from synthesis to
+# GDS instead, as a base is built. Both always run the sign-off tool and the
+# own checks, and either failing fails them.
+.PHONY: signoff signoff-layout
 signoff:
+	$(MAKE) revision-signoff
+
+signoff-layout:
 	$(MAKE) gds
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
 
