@@ -172,6 +172,8 @@ own-checks:
 	done; \
 	USED_OK=$(SPARES_USED_OK) $(OPENROAD) scripts/spare_spread.tcl > $(OWN_OUT)/spare_spread.log 2>&1 || failed=1; \
 	tail -n 5 $(OWN_OUT)/spare_spread.log; \
+	$(OPENROAD) scripts/wire_connectivity.tcl > $(OWN_OUT)/wire_connectivity.log 2>&1 || failed=1; \
+	tail -n 2 $(OWN_OUT)/wire_connectivity.log; \
 	for mode in func scan_shift scan_capture; do \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner SPEF=$$(ls $(SIGNOFF_SPEF)/$$corner*.spef 2>/dev/null | head -n 1) \
@@ -264,8 +266,10 @@ revision-run:
 	cd $(FLOW_ROOT) && signoff run signoff/omegna_acq_rev2.toml -D variant=$(REV_VARIANT) -j 8 $(SIGNOFF_FLAGS) --out $(REV_SIGNOFF_OUT) 2>&1 | tee $(REV_SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(REV_SIGNOFF_OUT).log
 
-# The own checks of the base, on the revision, and the layer comparison with
-# the base's GDS.
+# The own checks of the base, on the revision, the layer comparison with the
+# base's GDS, and the timing of the paths through the used spares in the
+# modes that time the functional inputs. scan_shift takes the scan inputs, so
+# no changed path is timed there.
 revision-checks:
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) own-checks ECO_VARIANT=$(REV_VARIANT) SPARES_USED_OK=1 \
@@ -273,6 +277,18 @@ revision-checks:
 	  FLOW_VARIANT_REPORTS=$(BASE_TREE)/build/flow/reports/ihp-sg13g2/omegna_acq/base || status=1; \
 	cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/gds_layer_diff.py $(REV_RESULTS)/base.gds $(REV_GDS) --allow $(REV_LAYERS) \
 	  --report $(FLOW_ROOT)/build/signoff-phys/rev2-own/gds_layer_diff.txt || status=1; \
+	for mode in func scan_capture; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) spef=$(REV_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ;; \
+	      fast) spef=$(REV_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    log=$(FLOW_ROOT)/build/signoff-phys/rev2-own/eco_paths_$${mode}_$$corner.log; \
+	    ODB=$(REV_RESULTS)/6_final.odb ECO_REPORT=$(REV_RESULTS)/metal_eco.txt MODE=$$mode CORNER=$$corner SPEF=$$spef \
+	      $(OPENROAD) scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
+	    tail -n 2 $$log; \
+	  done; \
+	done; \
 	exit $$status
 
 revision-signoff:
