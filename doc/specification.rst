@@ -844,9 +844,11 @@ so three tie cells serve a cluster. A spare flop is held in reset, its clock
 pin tied low: it is on no clock tree and in no chain. Spares, ties and tie
 nets are dont_touch, so that repair neither resizes nor removes them.
 
-Spread. Every register of the design (every sequential cell but the SRAMs
-and the spares) has a complete cluster within 150 um, Manhattan, to the
-cluster's farthest cell. A fix that fits in one cluster then adds at most
+Spread. Every register of the design (every flop and latch but the SRAMs,
+the integrated clock gates and the spares) has a complete cluster within
+150 um, Manhattan, to the cluster's farthest cell. Clock gates hold no state,
+and the SRAM clock-gate copies that the tree adds beside the north and south
+macros come after the spares. A fix that fits in one cluster then adds at most
 about 150 um of wire to the path it changes, well inside the 10 ns period; a
 larger fix also takes the next clusters, about 250 um apart. The sites are chosen from the
 placed registers: a greedy cover picks, from points on a 10 um grid outside

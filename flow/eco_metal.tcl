@@ -57,6 +57,47 @@ proc net_driver {net} {
   error "Metal ECO: net [$net getName] has no driver"
 }
 
+# FANOUT
+# A tapped net already at the kit's fanout limit is tapped after one of its
+# buffers instead, which carries the same value.
+set max_fanout 8
+
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# A literal of a net's value with room for one more load: {net 0} for the
+# value itself, on the net or after one of its buffers, or {net 1} for its
+# complement after one of its inverters.
+proc literal {net} {
+  if {[load_count $net] < $::max_fanout} {
+    return [list $net 0]
+  }
+  foreach kind {buf inv} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![string match sg13g2_${kind}_* [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [load_count [$output getNet]] < $::max_fanout} {
+          puts "Metal ECO: [$net getName] is at [load_count $net] loads, tapped after [[$iterm getInst] getName]"
+          return [list [$output getNet] [expr {$kind eq "inv"}]]
+        }
+      }
+    }
+  }
+  error "Metal ECO: [$net getName] has [load_count $net] loads and no buffer or inverter with room"
+}
+
+proc tap {net} {
+  lassign [literal $net] tapped inverted
+  if {$inverted} {
+    error "Metal ECO: [$net getName] can be tapped only inverted here"
+  }
+  return $tapped
+}
+
 # FREE SPARES
 # A spare is free while every input sits on a tie net of its own cluster.
 set free_spares [dict create]
@@ -112,6 +153,11 @@ proc move_pin {iterm net} {
 # its pins and returns its output net, a new one unless OUTPUT is given.
 proc gate {kind function inputs near {output ""}} {
   global block free_spares used gate_index
+  set tapped {}
+  foreach {pin net} $inputs {
+    lappend tapped $pin [tap $net]
+  }
+  set inputs $tapped
   set points {}
   foreach {pin net} $inputs {
     lappend points [centre [net_driver $net]]
@@ -228,10 +274,26 @@ for {set bit 0} {$bit < 7} {incr bit} {
 set data0 [register u_reg_file.host_rdata\[0\]]
 set data1 [register u_reg_file.host_rdata\[1\]]
 set near [list $data0 $data1]
-set zero01 [gate nor2 "address 1:0 zero" [list A [lindex $address 0] B [lindex $address 1]] $near]
-set zero23 [gate nor2 "address 3:2 zero" [list A [lindex $address 2] B [lindex $address 3]] $near]
-set zero45 [gate nor2 "address 5:4 zero" [list A [lindex $address 4] B [lindex $address 5]] $near]
-set zero6 [gate nor2 "address 6 zero, read" [list A [lindex $address 6] B [pin_net $write Q]] $near]
+# Both of two signals low: a NOR of the two, or where a signal is taken
+# inverted for fanout, a mux that passes the inverted one while the other is
+# low (its second data input stays on its tie), or an AND of both inverted.
+proc both_low {first second function near} {
+  lassign [literal $first] first_net first_inverted
+  lassign [literal $second] second_net second_inverted
+  if {!$first_inverted && !$second_inverted} {
+    return [gate nor2 $function [list A $first_net B $second_net] $near]
+  } elseif {$first_inverted && $second_inverted} {
+    return [gate and2 $function [list A $first_net B $second_net] $near]
+  } elseif {$first_inverted} {
+    return [gate mux2 $function [list A0 $first_net S $second_net] $near]
+  }
+  return [gate mux2 $function [list A0 $second_net S $first_net] $near]
+}
+
+set zero01 [both_low [lindex $address 0] [lindex $address 1] "address 1:0 zero" $near]
+set zero23 [both_low [lindex $address 2] [lindex $address 3] "address 3:2 zero" $near]
+set zero45 [both_low [lindex $address 4] [lindex $address 5] "address 5:4 zero" $near]
+set zero6 [both_low [lindex $address 6] [pin_net $write Q] "address 6 zero, read" $near]
 set low_any [gate nand2 "address 3:0 zero, inverted" [list A $zero01 B $zero23] $near]
 set high_any [gate nand2 "address 6:4 zero and read, inverted" [list A $zero45 B $zero6] $near]
 set zero [gate nor2 "address 0 read" [list A $low_any B $high_any] $near]

@@ -49,7 +49,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind n]} {
-    if {[$master isSequential] && ![$master isBlock]} {
+    # Integrated clock gates hold no state of the design.
+    if {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
       lassign [$inst getLocation] x y
       lappend registers [list $name [expr {[microns $x] + [microns [$master getWidth]] / 2}] \
         [expr {[microns $y] + [microns [$master getHeight]] / 2}]]

@@ -428,7 +428,7 @@ module omegna_acq_tb;
 
   function automatic logic [31:0] reset_value(logic [6:0] addr);
     case (addr)
-      ADDR_ID: return {16'h0AC9, 8'(lanes), 8'h01};
+      ADDR_ID: return {16'h0AC9, 8'(lanes), 8'h02};
       ADDR_CTRL: return 32'h0000_0005;
       ADDR_CODE_LEN: return 32'd1023;
       ADDR_SEARCH_CFG: return 32'h0000_0003;
@@ -491,7 +491,7 @@ module omegna_acq_tb;
     logic [31:0] id;
     reg_read(ADDR_ID, id);
     lanes = int'(id[15:8]);
-    check("ID name and revision", {id[31:16], 8'h00, id[7:0]}, 32'h0AC9_0001);
+    check("ID name and revision", {id[31:16], 8'h00, id[7:0]}, 32'h0AC9_0002);
     check_range("ID LANES", lanes, 24, 32);
   endtask
 
@@ -808,10 +808,13 @@ module omegna_acq_tb;
     logic [31:0] lock_time;
     logic [31:0] refill_ts;
     logic [31:0] drops;
+    logic [31:0] lock_phase;
+    logic [31:0] lock_info;
     int done_edge;
     int tail;
     longint limit;
     longint lock_cycles;
+    longint write_latency;
 
     load_case(locks ? "lock" : "nolock");
     read_lanes();
@@ -869,12 +872,18 @@ module omegna_acq_tb;
       check_peak_rows();
     end
 
-    // Events clear by writing 1, and the pins follow.
+    reg_read(ADDR_LOCK_PHASE, lock_phase);
+    reg_read(ADDR_LOCK_INFO, lock_info);
+
+    // Events clear by writing 1, and the pins follow. The clear of LOCK is placed a whole number of core_clk periods
+    // after the START frame, so the latency from its last SCLK edge to status_lock holds for writes placed the same
+    // way in the reruns below.
     reg_write(ADDR_STATUS, SEARCH_DONE);
     #(20 * core_period);
     check("status_irq with the lock event still set", status_irq, 1);
-    reg_write(ADDR_STATUS, LOCK | NO_LOCK);
+    reg_write_at(start_time + real'(periods_ahead()) * core_period, ADDR_STATUS, LOCK | NO_LOCK);
     #(20 * core_period);
+    write_latency = lock_fall_cycle - spi_last_edge_cycle;
     check("status_irq after clearing every event", status_irq, 0);
     check("status_lock after clearing LOCK", status_lock, 0);
     expect_reg("STATUS events after clearing", ADDR_STATUS, 0, EVENTS);
@@ -907,6 +916,9 @@ module omegna_acq_tb;
       check("STATUS DROP on taking the refilled buffer", status & DROP, DROP);
       check("status_irq on DROP", status_irq, 1);
       lock_early_clear(lock_cycles);
+      if (write_latency < 1 || write_latency > 20) abort_run($sformatf("write latency of %0d cycles to status_lock", write_latency));
+      $display("  a write reaches status_lock %0d core_clk edges after its last SCLK edge", write_latency);
+      lock_engine_reset(lock_cycles, write_latency, lock_phase, lock_info, verify_ts);
     end
   endtask
 
@@ -935,6 +947,159 @@ module omegna_acq_tb;
     reg_read(ADDR_LOCK_TIME, lock_time);
     check_range("LOCK_TIME - 3 against the sample count at status_lock rising", longint'(lock_time) - 3,
                 lock_rise_edge - 1, lock_rise_edge + 1);
+  endtask
+
+  // ENGINE SOFT RESET AGAINST LOCK
+  // The lock case runs three more times with the stream and clock phases of the first run, so the lock event falls in
+  // the same cycle after START. A CTRL write whose last SCLK edge is placed a whole number of core_clk periods after
+  // the START frame takes effect write_latency edges later, which places ENG_RST against the event to the cycle.
+  // The first two reruns start 1,000 samples later than the first run, before the verification snapshot is complete,
+  // so that a capture there gives a LOCK_TIME other than the one held from before.
+  logic [31:0] kept_values [0:127];
+
+  function automatic longint periods_ahead();
+    return longint'($ceil(($realtime + SPI_FRAME_TO_LAST_EDGE + 2 * SPI_CS_HIGH - start_time) / core_period));
+  endfunction
+
+  function automatic bit is_kept(logic [6:0] addr);
+    return is_listed(addr) && addr != ADDR_CTRL && addr != ADDR_STATUS && addr != ADDR_GRID_DATA;
+  endfunction
+
+  task automatic read_kept();
+    for (int a = 0; a < 128; a++) if (is_kept(7'(a))) reg_read(7'(a), kept_values[a]);
+  endtask
+
+  task automatic check_kept(string when);
+    logic [31:0] value;
+    int wrong = 0;
+    for (int a = 0; a < 128; a++) begin
+      if (!is_kept(7'(a))) continue;
+      reg_read(7'(a), value);
+      checks = checks + 1;
+      if (value !== kept_values[a]) begin
+        failures = failures + 1;
+        wrong = wrong + 1;
+        $display("  FAIL %s %s = 0x%08h, was 0x%08h", when, reg_name(7'(a)), value, kept_values[a]);
+      end
+    end
+    summary(wrong == 0, $sformatf("%s every result and configuration register kept", when));
+  endtask
+
+  task automatic lock_rerun(logic [31:0] irq_enable, int delay_edges);
+    case_configure();
+    reg_write(ADDR_IRQ_EN, irq_enable);
+    case_stream(NOISE);
+    wait_snapshot(int'(case_timing[1]), BUF0_FULL);
+    wait_edge(adc_edge + delay_edges);
+    reg_write(ADDR_STATUS, EVENTS);
+    search_start(case_ctrl);
+  endtask
+
+  task automatic lock_engine_reset(longint lock_cycles, longint write_latency, logic [31:0] lock_phase,
+                                   logic [31:0] lock_info, logic [31:0] lock_ts);
+    logic [31:0] ctrl = case_ctrl & ~CTRL_ADC_RST;
+    logic [31:0] status;
+    logic [31:0] status_locked;
+    logic [31:0] value;
+    logic [31:0] held_time;
+    int rises;
+
+    // ENG_RST IN THE CYCLE OF THE LOCK EVENT
+    // ENG_RST keeps the event from raising LOCK, so no capture starts. The lock results and LOCK_TS still take the
+    // event's values.
+    $display("ENG_RST written in the cycle that verification raises LOCK");
+    reg_read(ADDR_LOCK_TIME, held_time);
+    lock_rerun(LOCK, 1000);
+    rises = lock_rises;
+    reg_write_at(start_time + real'(lock_cycles - write_latency) * core_period, ADDR_CTRL, ctrl | CTRL_ENG_RST);
+    #(20 * core_period);
+    check("event cycle: status_lock rising edges", lock_rises - rises, 0);
+    check_true("event cycle: status_irq low since START", irq_rise_cycle < start_cycle && status_irq == 0,
+               $sformatf(" (last rise %0d cycles after START, now %0d)", irq_rise_cycle - start_cycle, status_irq));
+    reg_read(ADDR_STATUS, status);
+    check("event cycle: STATUS with ENG_RST at 1", status & (EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID), SEARCH_DONE);
+    expect_reg("event cycle: CTRL", ADDR_CTRL, ctrl | CTRL_ENG_RST);
+    expect_reg("event cycle: LOCK_TIME held", ADDR_LOCK_TIME, held_time);
+    expect_reg("event cycle: LOCK_PHASE latched", ADDR_LOCK_PHASE, lock_phase);
+    expect_reg("event cycle: LOCK_INFO latched", ADDR_LOCK_INFO, lock_info);
+    expect_reg("event cycle: LOCK_TS latched", ADDR_LOCK_TS, lock_ts);
+    reg_write(ADDR_CTRL, ctrl);
+    expect_reg("event cycle: STATUS after ENG_RST falls", ADDR_STATUS, SEARCH_DONE, EVENTS | BUSY | LOCK_TIME_VALID);
+    check("event cycle: status_lock after ENG_RST falls", status_lock, 0);
+
+    // ENG_RST ONE CYCLE AFTER THE EVENT, CAPTURE IN FLIGHT
+    // The one-cycle pulse shows that the write above met the event's own cycle. SEARCH_DONE is enabled and pending,
+    // so status_irq stays high.
+    $display("ENG_RST written one cycle after LOCK rises, while LOCK_TIME is captured");
+    lock_rerun(SEARCH_DONE | LOCK, 1000);
+    reg_write_at(start_time + real'(lock_cycles + 1 - write_latency) * core_period, ADDR_CTRL, ctrl | CTRL_ENG_RST);
+    #(20 * core_period);
+    check_range("capture: status_lock rises in the same cycle after START", lock_rise_cycle - start_cycle, lock_cycles,
+                lock_cycles);
+    check_range("capture: status_lock pulse, cycles (-1 if it has not fallen)",
+                (lock_fall_cycle > lock_rise_cycle) ? lock_fall_cycle - lock_rise_cycle : -1, 1, 1);
+    check_true("capture: status_irq high from SEARCH_DONE on", status_irq && irq_rise_cycle > start_cycle &&
+               irq_rise_cycle < lock_rise_cycle && irq_fall_cycle < irq_rise_cycle,
+               $sformatf(" (now %0d, rose %0d and fell %0d cycles before LOCK)", status_irq,
+                         lock_rise_cycle - irq_rise_cycle, lock_rise_cycle - irq_fall_cycle));
+    reg_read(ADDR_STATUS, status);
+    check("capture: STATUS with ENG_RST at 1", status & (EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID),
+          SEARCH_DONE | LOCK_TIME_VALID);
+    reg_read(ADDR_LOCK_TIME, value);
+    check_range("capture: LOCK_TIME - 3 against the sample count at status_lock rising", longint'(value) - 3,
+                lock_rise_edge - 1, lock_rise_edge + 1);
+    expect_reg("capture: LOCK_PHASE kept", ADDR_LOCK_PHASE, lock_phase);
+    expect_reg("capture: LOCK_INFO kept", ADDR_LOCK_INFO, lock_info);
+    expect_reg("capture: LOCK_TS kept", ADDR_LOCK_TS, lock_ts);
+
+    // FIRST ACCESS AFTER ENG_RST FALLS
+    rises = lock_rises;
+    reg_write(ADDR_CTRL, ctrl);
+    expect_reg("first frame after ENG_RST falls: STATUS", ADDR_STATUS, SEARCH_DONE | LOCK_TIME_VALID,
+               EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID);
+    reg_write(ADDR_IRQ_EN, LOCK);
+    expect_reg("first frames after ENG_RST falls: IRQ_EN written", ADDR_IRQ_EN, LOCK);
+    #(200 * core_period);
+    check("after ENG_RST falls: status pins", {status_irq, status_lock}, 0);
+    check("after ENG_RST falls: status_lock rising edges", lock_rises - rises, 0);
+
+    // ENG_RST WHILE LOCK IS HIGH
+    // The next verification raises LOCK again. IRQ_EN holds LOCK alone, so status_irq falls with it.
+    $display("ENG_RST written while LOCK is high, LOCK the only enabled event");
+    rises = lock_rises;
+    lock_rerun(LOCK, 0);
+    wait_idle("verification", 400);
+    check_range("next verification: status_lock rises in the same cycle after START", lock_rise_cycle - start_cycle,
+                lock_cycles, lock_cycles);
+    check("next verification: status_lock rising edges", lock_rises - rises, 1);
+    check("next verification: status pins", {status_irq, status_lock}, 2'b11);
+    reg_read(ADDR_STATUS, status_locked);
+    check("next verification: STATUS", status_locked & (EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID),
+          SEARCH_DONE | LOCK | LOCK_TIME_VALID);
+    read_kept();
+
+    reg_write(ADDR_CTRL, ctrl ^ CTRL_VERIFY_EN);
+    reg_write(ADDR_CTRL, ctrl);
+    check("status pins after CTRL writes with ENG_RST at 0", {status_irq, status_lock}, 2'b11);
+
+    reg_write_at(start_time + real'(periods_ahead()) * core_period, ADDR_CTRL, ctrl | CTRL_ENG_RST);
+    #(20 * core_period);
+    check("ENG_RST: status pins", {status_irq, status_lock}, 0);
+    check_range("ENG_RST: status_lock fall, cycles after the write's last SCLK edge (-1 if none)",
+                (lock_fall_cycle > spi_last_edge_cycle) ? lock_fall_cycle - spi_last_edge_cycle : -1,
+                write_latency, write_latency);
+    check_range("ENG_RST: status_irq fall, cycles after the write's last SCLK edge (-1 if none)",
+                (irq_fall_cycle > spi_last_edge_cycle) ? irq_fall_cycle - spi_last_edge_cycle : -1,
+                write_latency, write_latency);
+    reg_read(ADDR_STATUS, status);
+    check("ENG_RST: STATUS", status & (EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID), status_locked & (EVENTS | LOCK_TIME_VALID) & ~LOCK);
+    check_kept("ENG_RST:");
+    reg_write(ADDR_CTRL, ctrl);
+    expect_reg("first frame after ENG_RST falls: STATUS", ADDR_STATUS, status_locked & ~LOCK,
+               EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID);
+    check_kept("after ENG_RST:");
+    check("after ENG_RST: status pins", {status_irq, status_lock}, 0);
+    check("after ENG_RST: status_lock rising edges", lock_rises - rises, 1);
   endtask
 
   // SPI AND REGISTERS

@@ -402,8 +402,16 @@ def main():
         "%d from %s" % (count, root) for root, count in sorted(resets.items(), key=lambda item: -item[1])))
 
     # Coverage and balance
+    # Spare flops stay off the chains while their clock pin is tied.
+    def tied_spare(name, pins):
+        driver = netlist.driver.get(netlist.source(pins.get("CLK", "")))
+        return name.startswith("spare_") and driver is not None and \
+            netlist.instances[driver[0]][0].startswith("sg13g2_tie")
     sequential = [name for name, (cell, pins) in netlist.instances.items() if SEQUENTIAL.match(cell)]
-    loose = sorted(name for name in sequential if name not in chained)
+    spares = [name for name in sequential if tied_spare(name, netlist.instances[name][1])]
+    if spares:
+        notes.append("%d spare flops with a tied clock left off the chains" % len(spares))
+    loose = sorted(name for name in sequential if name not in chained and name not in spares)
     if loose:
         errors.append("%d sequential cells are on no chain (first %s)" % (len(loose), loose[0]))
     lengths = [len([1 for kind, name, edge in report[chain]["elements"] if kind == "flop"]) for chain in sorted(report)]
