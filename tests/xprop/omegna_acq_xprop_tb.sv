@@ -16,7 +16,7 @@ module omegna_acq_xprop_tb;
   localparam real POWER_UP = 330.0;         // clocks run on unknown state before the reset
   localparam real IDLE_TIME = 2000.0;
   localparam real ADC_RUN_TIME = 440000.0;   // both snapshots fill and the idle rule releases one
-  localparam logic [31:0] EXPECTED_ID = 32'h0AC9_2001;
+  localparam logic [31:0] EXPECTED_ID = 32'h0AC9_2002;
 
   // PORTS
   logic       adc_clk = 1'b0;
