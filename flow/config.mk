@@ -75,8 +75,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 # With the clock gates of release 1.1 the psum channel's region diverged near
-# the end of global placement (GPL-0307) at the stock step bound of 1.05.
-export MAX_PLACE_STEP_COEF = 1.02
+# the end of global placement (GPL-0307) at the stock step bound of 1.05, and
+# with the revision 2 RTL at 1.02. 1.00 and 1.01 both converged on the
+# revision 2 RTL. The base of release 1.2 keeps 1.02 in its own commit.
+export MAX_PLACE_STEP_COEF = 1.00
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
