@@ -339,9 +339,10 @@ so, and the README lists it as open.
        flop's D logic holds that value, because its write decode includes
        the request (the clock gate only saves power), so the ECO takes the D
        net and the equivalence check proves the choice.
-     - Sign-off equivalence of the ECO netlist against the revision 2 RTL,
-       and bench run ``resets`` with a lock event in each cycle between the
-       end of a CTRL write frame and the edge at which it lands, not yet run
+     - Sign-off equivalence of the revision against the revised RTL (pass,
+       run 16), and the bench's lock run with ENG_RST written in the lock
+       event's cycle and one cycle after it (pass; each check fails on the
+       1.1 RTL)
    * - V2
      - The plan moves every load of the old next-state net of LOCK to the
        gated net. If the lock-time capture request, the latch enable of the
@@ -355,10 +356,10 @@ so, and the README lists it as open.
        move. The ECO lists the loads of the old net on the base and stops if
        the ``status_irq`` register does not take LOCK through that net,
        because the change then needs its own gate in the interrupt term.
-     - Sign-off equivalence against the revision 2 RTL, and bench run
-       ``lock`` with ENG_RST landing in the lock cycle (LOCK and
-       ``status_lock`` stay low, lock results latched, LOCK_TIME_VALID set),
-       not yet run
+     - Sign-off equivalence against the revised RTL (pass, run 16; the
+       first ECO without the request mux failed on ``u_reg_file.lock_req``),
+       and the lock run with ENG_RST in the lock cycle (pins stay low, lock
+       results latched, no capture)
    * - V3
      - When ENG_RST wins over the lock event, LOCK never rises. The interface
        says that LOCK_TS reads VERIFY_TS once LOCK has been raised since the
@@ -373,8 +374,9 @@ so, and the README lists it as open.
        and LOCK_TIME and LOCK_TIME_VALID keep their values. The base built
        the capture request's toggle from the lock event, so the ECO holds
        that register with a spare mux2 where ENG_RST's next value is 1.
-     - Bench run ``lock`` with ENG_RST in the lock cycle, LOCK_TS and
-       LOCK_TIME checked against the model, not yet run
+     - Bench lock run, ENG_RST in the lock event's cycle: LOCK_TS,
+       LOCK_PHASE and LOCK_INFO latched, LOCK_TIME held, LOCK_TIME_VALID 0
+       (pass)
    * - V4
      - An ENG_RST that lands one edge after the lock edge leaves LOCK high for
        one core_clk cycle. ``status_lock`` and ``status_irq`` then carry a
@@ -385,9 +387,10 @@ so, and the README lists it as open.
      - The specification states that LOCK can be high for a single core_clk
        cycle, and that the modem must take a lock it did not see at the pin
        from LOCK_TIME_VALID and the lock results.
-     - Bench run ``lock`` with ENG_RST landing at each edge from three before
-       to three after the lock edge, ``status_lock`` and ``status_irq``
-       checked in every cycle, not yet run
+     - Bench lock run, ENG_RST one cycle after the lock: a one-cycle pulse
+       on ``status_lock`` with ``status_irq`` held by SEARCH_DONE, and the
+       capture completing (pass). ENG_RST at each edge from three before to
+       three after was not run
    * - V5
      - A LOCK_TIME capture takes up to about 25 core_clk cycles after the
        lock edge (four adc_clk periods and the acknowledge), and BUSY can
@@ -400,8 +403,8 @@ so, and the README lists it as open.
      - The specification states the outcome that the base gives in both
        cases, because the revision changes neither path, and the testbench
        checks it.
-     - Bench run ``lock`` with a CTRL write of 0x3 and with START landing
-       during a capture, not yet run
+     - Not yet run: no bench check writes ADC_RST with ENG_RST, or START,
+       during a capture
    * - V6
      - A host clear of LOCK and an ENG_RST write cannot land in one cycle,
        because each frame makes one access and two writes land more than
@@ -412,9 +415,8 @@ so, and the README lists it as open.
      - Low
      - None needed. The frame spacing and the reset values, which the
        revision keeps, settle every case.
-     - Bench run ``resets`` with a core reset while ENG_RST is 1 and in the
-       cycle after it falls, then the first frame, and the four-state run
-       after reset, not yet run
+     - The existing resets run and the four-state run (pass on the revised
+       RTL); no new case was added for it
    * - V7
      - The soft resets are masked in the test modes, but the plan gates LOCK
        with ENG_RST unmasked. In scan_capture a 1 shifted into ENG_RST makes
@@ -428,8 +430,9 @@ so, and the README lists it as open.
        ``test_mode``. The ECO then adds no load to the ``test_mode`` tree. In
        scan_shift the flops take their scan inputs and no spare is on a
        chain, so shift is unchanged.
-     - Sign-off equivalence with ``test_mode`` free, and the scan shift
-       simulation through every chain, not yet run
+     - Sign-off equivalence, compared with ``scan_en`` at 0 (pass, run 16),
+       and the scan shift simulation (pass). A bench check of the clear in
+       scan_capture was not run
    * - V8
      - The interface says only that a crossing is seen within three cycles,
        not at which core_clk edge a write lands after its 40th SCLK rising
@@ -443,8 +446,10 @@ so, and the README lists it as open.
      - The interface names the next frame as the first access after ENG_RST
        falls. The bench aims ENG_RST at the lock edge by watching the
        request inside the chip, and checks only registers and pins.
-     - Bench run ``resets`` aiming ENG_RST at each edge around the lock edge,
-       and the mutant run on the revision 2 RTL, not yet run
+     - Bench lock run, with the ENG_RST write placed on the lock cycle
+       from the pins alone (pass), and sign-off mutants on the revised RTL
+       (100%, control 95%). A hand-made mutant of the hold term survives
+       (README, Open)
    * - V9
      - Neither document defines ``host_req``, ``host_write`` or the address
        register, or the edge at which the read-data register loads. If it
@@ -457,9 +462,8 @@ so, and the README lists it as open.
        registers and the edge at which read data loads. The ECO finds every
        register by its name, and the equivalence check proves the patched
        read-data inputs against the revised RTL.
-     - Sign-off equivalence against the revision 2 RTL, and bench run ``spi``
-       reading ID as the first frame after reset and after a read of every
-       other listed address, not yet run
+     - Sign-off equivalence against the revised RTL (pass, run 16), and
+       the ID check in every bench run (pass)
    * - V10
      - READ0 has nine literals, eight inverted, so the listed kinds need
        eight two-input gates for it and two more for bits 0 and 1, ten in all
@@ -476,10 +480,9 @@ so, and the README lists it as open.
        register, and lifts dont_touch only from the spares it uses and their
        tie nets. The specification states the 150 um bound per register and
        not per fix.
-     - Spare spread measurement on the placed base, with the distance from
-       the request, write flag, address and read-data registers to their two
-       nearest clusters, and the spares by kind that the ECO used, not yet
-       run
+     - Spare spread on the base (141.9 um worst, run 15), and the spares
+       used by the ECO: 13 of four clusters, at most 236 um from the centre
+       of the cells each joins (run 16)
    * - V11
      - The address path to read-data bits 0 and 1 crosses five spares, the
        request path two and the LOCK path up to three, each a _1 cell
@@ -496,9 +499,10 @@ so, and the README lists it as open.
        on the revision, and the run record lists the changed endpoints. A
        hold miss there would be mended only with spare inverter pairs or a
        longer route, so the hold buffer share stays as on the base.
-     - Sign-off setup and hold in func, scan_shift and scan_capture at slow
-       and fast on the revision, with the changed endpoints listed against
-       the base, not yet run
+     - Sign-off setup and hold in every mode at both corners on the
+       revision (worst +1.415 and +0.087 ns, run 16), and the changed-path
+       timing script: worst setup +3.926 ns and hold +0.282 ns through the
+       spares
    * - V12
      - The value ENG_RST takes at a write edge is the SPI-held write data, so
        the LOCK change adds paths from the spi_sclk domain into STATUS.LOCK
@@ -513,9 +517,9 @@ so, and the README lists it as open.
        crossings check accepts them as qualified by the request. In
        scan_capture they are timed for setup and hold like any core_clk
        path.
-     - Sign-off crossings check on the ECO netlist, the unconstrained
-       endpoint check, and timing in scan_capture at both corners, not yet
-       run
+     - Sign-off crossings (14 of 14) and constrained (26 of 26) on the
+       revision, and the changed-path timing in scan_capture at both
+       corners (run 16)
    * - V13
      - Clock nets above the leaves route on Metal2 to Metal5 like signals,
        and the plan lets the router change other nets where it must. A
@@ -528,9 +532,10 @@ so, and the README lists it as open.
        power straps, and stops on any antenna fault instead of adding a
        diode. Clock nets are not fixed against rip-up; the frozen clock-tree
        check and the insertion and skew script show whether any moved.
-     - Frozen check of cells, places and clock routing against the base,
-       sign-off antenna check, and the insertion and skew script in every
-       mode at both corners, not yet run
+     - Sign-off frozen (clock tree, base layers) and antenna checks (pass),
+       and the insertion and skew script in every mode at both corners
+       (within 3 ps of the base, run 16). The router rewrote 35 clock nets'
+       wires (README, Open)
    * - V14
      - The plan names no layers and keeps unchanged ones only where the
        router allows. A spare's pins are on Metal1 and its tie connection
@@ -545,7 +550,7 @@ so, and the README lists it as open.
        fill of each metal layer is drawn from that layer's own shapes, so a
        layer without a changed wire gets the same fill. The layers that do
        change are the revision's masks, listed by the GDS comparison.
-     - The project's GDS layer comparison against the base, listing the
-       layers that differ and showing the front-end layers, Cont, TopVia1,
-       TopMetal1, TopVia2 and TopMetal2 with their fill unchanged, and DRC
-       density on the revision, not yet run
+     - The GDS layer comparison against the base (run 16): Metal1 to
+       Metal5 and Via1 to Via4 changed with their fill, TopVia1, TopMetal1,
+       TopVia2, TopMetal2 and the front-end layers unchanged; sign-off DRC
+       on the revision (clean). Holding Metal4 and Metal5 is open

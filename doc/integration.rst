@@ -16,6 +16,14 @@ of the sign-off tool. The chip is therefore not signed off, since only
 SIGNOFF PASS counts. Release 1.0's figures, where the power table gives
 them, come from run record Power over the search, release 1.0 layout.
 
+Release 1.2 is revision 2 of the same die, changed in metal on spare cells:
+the engine soft reset clears LOCK, and the ID reads revision 2 (Status
+outputs and Reset below). Pinout, supplies, clocks, board timing and scan
+are unchanged. Its first layout (run records Base of release 1.2 and Metal
+revision, release 1.2) holds every release 1.1 figure within a few
+picoseconds and draws 34.26 mW over the search and 2.50 mW idle; its release
+run from a clean checkout is still to be made.
+
 
 Supplies
 --------

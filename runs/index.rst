@@ -179,3 +179,23 @@ Area is standard-cell area without fillers.
      - 0
      - 562,885
      - Release 1.1: SIGNOFF OPEN, only the top-layer tool row; 34.21 mW over the search (goal 44.07), 2.48 mW idle; scan skew 0.377 ns at slow
+   * - :doc:`15 <15_base_with_spares>`
+     - 82005c7
+     - GDS, sign-off, own checks
+     - +1.419 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 572,614
+     - Base of release 1.2: 612 spares, 141.9 um worst reach; sign-off fails only on the extractor's split of one tie net (now a tool row)
+   * - :doc:`16 <16_metal_revision>`
+     - 99a9931 on the base of 82005c7
+     - Metal ECO, GDS, sign-off, own checks
+     - +1.415 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - not rerun
+     - 0
+     - 572,614
+     - Revision 2 on 13 spares: no cell changed, 89 nets rerouted, nine masks; equivalence and frozen pass; 34.26 mW

@@ -88,7 +88,10 @@ foreach entry $spares {
   foreach delay {max min} {
     set paths [find_timing_paths -through [get_pins $output] -path_delay $delay -group_path_count 1]
     if {[llength $paths] == 0} {
-      lappend slacks untimed
+      # A path that only an exception leaves untimed (the crossing's false
+      # hold path) is reported as such; one with no path at all fails.
+      set open [find_timing_paths -through [get_pins $output] -path_delay $delay -group_path_count 1 -unconstrained]
+      lappend slacks [expr {[llength $open] ? "excepted" : "untimed"}]
       continue
     }
     lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
@@ -96,7 +99,9 @@ foreach entry $spares {
   lassign $slacks setup hold
   puts [format "ECO PATH %-22s %-6s setup %8s hold %8s  %s" $name $kind $setup $hold $function]
   foreach slack [list $setup $hold] {
-    if {$slack eq "untimed"} {
+    if {$slack eq "excepted"} {
+      continue
+    } elseif {$slack eq "untimed"} {
       puts "FAIL: no timed path through $output"
       incr failures
     } elseif {$slack < 0} {
@@ -104,10 +109,10 @@ foreach entry $spares {
       incr failures
     }
   }
-  if {$setup ne "untimed" && $setup < $worst_setup} {
+  if {[string is double -strict $setup] && $setup < $worst_setup} {
     set worst_setup $setup
   }
-  if {$hold ne "untimed" && $hold < $worst_hold} {
+  if {[string is double -strict $hold] && $hold < $worst_hold} {
     set worst_hold $hold
   }
 }

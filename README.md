@@ -8,66 +8,97 @@ Gold code, transforms the partial sums with a 16-point FFT and accumulates a
 snapshot before it raises LOCK. The host uses SPI. The core runs at 100 MHz
 with six SRAMs in a QFN-64 pad ring, and is implemented as one flat level.
 
-![Routed layout, release 1.1](doc/omegna_acq_routed_1_1.png)
+![Routed layout, release 1.2 revision 2](doc/omegna_acq_routed_1_2.png)
 
-The picture is the routed GDS of release 1.1, built from a clean checkout of
-commit eca352f, with the seal ring and fill: snapshot SRAMs on the north
-edge, psum SRAMs on the east with their port logic in the channel between
-them, grid SRAMs on the south, the logic between them and the QFN-64 pad
-ring with bond pads. doc/omegna_acq_routed.png is release 1.0's.
+The picture is the routed GDS of revision 2 (release 1.2 in progress), with
+the seal ring and fill: the base of commit 82005c7, laid out from a clean
+checkout, patched in metal by the ECO stage at commit 99a9931 (run 16).
+Snapshot SRAMs sit on the north edge, psum SRAMs on the east with their port
+logic in the channel between them, grid SRAMs on the south, the logic and its
+68 spare clusters between them, and the QFN-64 pad ring with bond pads.
+doc/omegna_acq_routed_1_1.png is release 1.1's, doc/omegna_acq_routed.png
+release 1.0's.
 
 ## Targets and measured figures
 
-Two releases, side by side. Neither is signed off: each gave **SIGNOFF
-OPEN**, 28 checks passed, with the top-layer row of the routing check as the
-only open item, a tool row (see Open). Every own script passed on both.
+Release 1.1 is the last finished release. Release 1.2 is a metal revision of
+a base that carries spare cells (specification, Spare cells and Metal
+revision): the engine soft reset clears LOCK, and the ID reads revision 2.
+Its base and its revision have each been laid out and judged, but the
+release itself (a clean-checkout rebuild of both, the release run, the
+hand-off and the kit's extra DRC rules) is still open. Nothing is signed
+off: every verdict below is SIGNOFF OPEN or FAIL on tool rows alone (see
+Open).
 
-- **Release 1.0**, commit 5c2915a, tag v1.0: the layout of one `make signoff`
-  on a clean checkout of commit f0b2487 (run record *ECO in rounds, third
-  closure run*), repeated byte for byte from commit fba5547 (run 11). Its
-  power and IR rows come from run 12, the same layout judged over the search
-  and idle windows (specification, Power). Release 1.0 stays buildable from
-  its commit: `git checkout 5c2915a` (tag v1.0), then `make signoff`.
-- **Release 1.1**, the power recovery, commit 83730f9, tag v1.1: the layout
-  of one `make signoff SIGNOFF_FLAGS=--record` and one `make handoff` on a clean
-  checkout of commit eca352f with an empty build folder (run record
-  *Release 1.1: power recovery, clean-checkout run*, run 14). runs/signoff.csv
-  is recorded from it. The release commit 83730f9 adds that run's records
-  and documentation and no flow input, so `git checkout 83730f9`, then
-  `make signoff`, rebuilds the layout from the flow inputs of eca352f.
+- **Release 1.1**, the power recovery, commit 83730f9, tag v1.1: one
+  `make signoff SIGNOFF_FLAGS=--record` and one `make handoff` on a clean
+  checkout of commit eca352f (run 14); SIGNOFF OPEN, 28 checks passed, the
+  top-layer tool row open. Release 1.0 is commit 5c2915a, tag v1.0 (run
+  record *Release 1.0*). Each stays buildable: check out its commit and run
+  `make signoff` there.
+- **Release 1.2 base**, commit 82005c7: release 1.1's RTL and flow with 612
+  spare cells, `make signoff` on a clean checkout of that commit (run 15).
+  SIGNOFF FAIL with 27 checks passed and parasitics failed, on the
+  extractor's split of one spare tie net, now a tool row; with it, that check
+  reads OPEN on the same layout.
+- **Release 1.2 revision**, on that base: the metal ECO, the revised RTL's
+  synthesis and sign-off at commit 99a9931 in the working tree (run 16).
+  SIGNOFF FAIL with 28 checks passed; routing and parasitics failed on the
+  two tool rows, whose keys did not yet cover the revision's name (they read
+  OPEN with the keys of commit 8055f76), and record, since runs/signoff.csv
+  has no row for the revision until the release run.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Power over the search (workload) | 1.1 goal: at most 44.07 mW, 15% below 1.0 | 51.85 mW, 43.2 mA at 1.2 V (19.54 mW clock) | **34.21 mW**, 28.5 mA (6.97 mW clock); goal met | sign-off, search window |
-| Power, idle | | 5.90 mW, 4.9 mA | 2.48 mW, 2.1 mA | sign-off, idle window |
-| Static IR drop | 3% per rail, at the search power | 0.39% (4.69 mV) | 0.28% (3.34 mV) | sign-off, pads as sources |
-| Setup, func | 10 ns at slow, 5% OCV, 300 ps | +1.077 ns slow, +3.131 typ, +3.678 fast | +1.435 ns slow, +3.164 typ, +3.715 fast | sign-off |
-| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.852 / +1.077 ns at slow | +2.600 / +1.435 ns at slow | sign-off |
-| Hold, every mode | slow and fast | worst +0.054 ns (scan, fast); func +0.092 fast, +0.335 slow | worst +0.089 ns (scan, fast); func +0.120 fast, +0.370 slow | sign-off |
-| Insertion, func / scan | at most 3.5 ns | 2.930 / 3.038 ns slow (1.274 / 1.355 fast) | 3.257 / 3.257 ns slow (1.346 / 1.409 fast) | own script |
-| Skew, func / scan | at most 0.6 ns | 0.271 / 0.544 ns slow (0.124 / 0.229 fast) | 0.349 / 0.377 ns slow (0.134 / 0.198 fast) | own script |
-| Clock gate enables | setup and hold at each gate, every mode | not tabled in release 1.0 | 17 gates: worst setup +5.276 ns (slow), hold +0.510 ns (fast) | own script |
-| Clock trunk | TopMetal1 spine, Metal5 leg, repeaters (R11) | spine on TopMetal1 (914.76 um) | the same (914.76 um) | sign-off and layers script |
-| Slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items met | 28 of 28 items met | sign-off |
-| Hold buffers | under 8% of cell area | 0.42% | 0.47% | own script |
-| Utilization | 53% routed | 52.78% | 52.01% | own script |
-| Die | 2,590 um square (locked goal) | 2,590 um, core 1,850 um | the same | sign-off goals |
-| Routing, antennas | clean, no signal above Metal5 | 0 router markers, 0 antennas | 0 router markers, 0 antennas | sign-off, layers script |
-| LVS, DRC | clean | clean; the kit's extra rules too (run 11) | clean; the kit's extra rules not run (see Open) | sign-off |
-| Cells | about 30,000 | 34,356 at synthesis, 26,743 without buffers | 34,557 at synthesis, 26,915 without buffers | sign-off |
-| Cell area | | 589,190 um2 | 562,885 um2 | sign-off |
-| LANES | 24 to 32 | 32 | 32 | specification, Size and LANES |
-| Search cost | at most 1.10 | 1.02 (66,954 cycles x 32 lanes) | 1.02 (66,954 cycles) | sign-off bench |
-| Bench, coverage, mutants | pass, 90%, bars | 12 runs; 99.3% lines, 98.3% branches; mutants 100%, control 95% | the same figures | sign-off |
-| Exceptions | every one with a reason | 19,752 excepted of 43,628 endpoints | 19,788 of 43,661 | sign-off |
-| Four-state run | no control output unknown | passes | passes | own script |
-| Scan chains | four, balanced, every flop clocked in test | 1171/1172/1172/1172, all flush | 1171 each, all flush with the 17 gates' test override | scan shift simulation |
-| Release run (`--release`) | nothing open | fails only on the top-layer tool row; record 20 of 20 | fails only on the top-layer tool row; record 20 of 20 | sign-off |
+| Target | Specification | Release 1.1 | Release 1.2 base | Release 1.2 revision | Source |
+|---|---|---|---|---|---|
+| Power over the search (workload) | at most 44.07 mW (1.1 goal) | **34.21 mW**, 28.5 mA | 34.26 mW | **34.26 mW**; goal met | sign-off, search window |
+| Power, idle | | 2.48 mW, 2.1 mA | not run | 2.50 mW, 2.1 mA; IR 0.10% | sign-off, idle window |
+| Static IR drop | 3% per rail | 0.28% (3.34 mV) | 0.28% (3.30 mV) | 0.28% (3.30 mV) | sign-off, pads as sources |
+| Setup, func | 10 ns at slow, 5% OCV, 300 ps | +1.435 ns slow, +3.164 typ, +3.715 fast | +1.419, +3.266, +3.767 ns | +1.415, +3.262, +3.764 ns | sign-off |
+| Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.600 / +1.435 ns at slow | +2.470 / +1.419 ns | +2.468 / +1.415 ns | sign-off |
+| Hold, every mode | slow and fast | worst +0.089 ns (scan, fast) | worst +0.086 ns | worst +0.087 ns (scan, fast); func +0.113 fast | sign-off |
+| Changed paths | every mode, both corners | | | setup +4.483 / hold +0.955 ns slow, +7.964 / +0.282 ns fast (func); +3.926 / +0.955, +7.579 / +0.282 ns (scan_capture) | own script, through the 13 spares |
+| Insertion, func / scan | at most 3.5 ns | 3.257 / 3.257 ns slow (1.346 / 1.409 fast) | 3.245 / 3.300 ns slow (1.339 / 1.453 fast) | 3.244 / 3.300 ns slow (1.340 / 1.453 fast) | own script |
+| Skew, func / scan | at most 0.6 ns | 0.349 / 0.377 ns slow (0.134 / 0.198 fast) | 0.346 / 0.402 ns slow (0.151 / 0.265 fast) | 0.349 / 0.405 ns slow (0.154 / 0.267 fast) | own script |
+| Clock gate enables | setup and hold at each gate | worst +5.276 / +0.510 ns | +4.812 / +0.500 ns | +4.806 / +0.501 ns | own script |
+| Slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 | 28 of 28 | 28 of 28 | sign-off |
+| Hold buffers | under 8% of cell area | 0.47% | 0.44% | 0.44% | own script |
+| Utilization | 53% routed, 1 point either way | 52.01% | 52.30% | 52.30% | own script |
+| Spares | 1% to 2% of cells, every register within 150 um of a complete cluster | | 612 (1.81%, 2.41% with ties), 68 clusters, worst 141.9 um | 13 used, the same reach | own script |
+| Metal revision | no cell added, moved, removed or resized; top metals held | | | 0 / 0 / 0 / 0 cells, 89 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4, TopVia1 to TopMetal2 unchanged | sign-off frozen, own layer comparison |
+| Equivalence, RTL | the synthesis and the RTL of the release | pass | pass | pass, against the revised RTL | sign-off |
+| Routing, antennas | clean, no signal above Metal5 | 0 markers, 0 antennas | the same | the same | sign-off, layers script |
+| LVS, DRC | clean | clean; extra rules not run | clean; extra rules not run | clean; extra rules not run | sign-off |
+| Cells | about 30,000 | 34,557 at synthesis | 34,557 | 34,666 at synthesis of the revised RTL | sign-off |
+| Cell area | | 562,885 um2 | 572,614 um2 | 572,614 um2 | sign-off |
+| Search cost | at most 1.10 | 1.02 (66,954 cycles) | the same | the same | sign-off bench |
+| Bench, coverage, mutants | pass, 90%, bars | 12 runs; 99.3% lines, 98.3% branches; mutants 100%, control 95% | the same | 12 runs with the revision 2 checks; 99.3%, 98.3%; 100%, 95% | sign-off |
+| Four-state run, scan chains | no unknown control output; four chains flush | pass; 1171 each, flush | pass; flush, 68 spare flops off the chains | pass; flush | own scripts |
+| Release run (`--release`) | nothing open | fails only on the top-layer tool row | not run | not run | sign-off |
 
 ## Status
 
 Closed:
 
+- Release 1.2 function (specification, Status and interrupt and Metal
+  revision; interface specification, registers and Requests that meet):
+  the engine soft reset clears LOCK and the ID reads revision 2, with the
+  integration notes for the board and host software. The plan's review,
+  findings V1 to V14, is in the design review.
+- The testbench's revision 2 checks, each seen to fail on the 1.1 RTL (every
+  run on the ID, the lock run on LOCK, the pins, the capture and the next
+  frame) and passing on the revised RTL; coverage and mutants held.
+- The base with spare cells (run 15, commit 82005c7, clean checkout): 68
+  clusters placed from the global placement by query, 612 spares, every
+  register within 141.9 um of a complete cluster, every 1.1 target held.
+- The metal ECO stage (flow/eco_metal.tcl) and its first run on that base
+  (run 16): 13 spares by query, 35 nets routed again, no cell added, removed,
+  moved or resized, frozen and equivalence checks passing, every 1.1 target
+  held, every own script passing.
+- The project's new scripts, each seen to fail on a bad input: spare spread
+  (tests/flow/spares.sh), GDS layer comparison
+  (tests/flow/gds_layer_diff.sh), wire connectivity of the spare tie nets
+  (tests/flow/wire_connectivity.sh, needs a routed database) and the timing
+  through the used spares (scripts/eco_paths.tcl).
 - Release 1.1, power recovery (run 14): power over the search window
   34.21 mW against 51.85 mW for release 1.0 (34% less, goal 44.07 mW met by
   the sign-off goals check), idle 2.48 mW against 5.90 mW, with every target
@@ -117,15 +148,32 @@ Closed:
 
 Open:
 
+- Release 1.2 itself: `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout (it rebuilds the base from commit 82005c7, runs the metal ECO and
+  signs off the revision), `make handoff`, the `--release` run with its
+  record, and the kit's extra DRC rules on that layout (about 5 hours). None
+  has run; the figures above for release 1.2 come from runs 15 and 16. The
+  pad list and SRAM clock table in doc/ are still release 1.1's.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
-  Metal5 (0 um on TopMetal2, and TopMetal1 holds only the 914.76 um clock
-  spine), and scripts/layers_pins.tcl checks the layers in its place. Tried
-  again with signoff 1.6d on the release 1.1 layout, with the same result.
-  Because of this row the verdict is SIGNOFF OPEN, not PASS, the release run
-  fails, and neither release is signed off.
-- The kit's extra DRC rules have not been run on the release 1.1 layout.
-  Sign-off leaves them out at this size; on release 1.0 they took 4 h 42 min.
+  Metal5, and scripts/layers_pins.tcl checks the layers in its place. Tried
+  again with signoff 1.6d on the release 1.2 base and revision, with the same
+  result. Because of this row no verdict can be PASS.
+- `parasitics` is a tool row from release 1.2 on: the extractor leaves one
+  Metal2 segment out of the spare tie net spare_037_lo_0 and reads the net as
+  two parts, where sign-off LVS finds it whole; scripts/wire_connectivity.tcl
+  checks the tie nets' geometry in its place (run 15).
+- The revision changes nine masks (Metal1 to Metal5, Via1 to Via4). The ECO
+  destroys only the 35 changed nets, but the detailed router also rewrote 35
+  clock nets and about 20 signal neighbours, which brings Metal4, Metal5 and
+  their vias in. Holding those layers needs the changed nets routed in a
+  session where every other net is fixed (run 16).
+- The idle-window power of the base was not run.
+- A hand-made mutant of the new logic (the hold term of ENG_RST's next value
+  stuck at 0) survives the bench: its effect shows only in scan_capture with a
+  verification running. Sign-off's mutant set did not draw it.
+- The kit's extra DRC rules have not been run on the release 1.1 layout
+  either; on release 1.0 they took 4 h 42 min and passed.
 
 ## Hand-off
 
@@ -170,6 +218,8 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 | `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate against tests/power/gate_bounds.txt (scripts/power_window.sh), and the chip's outputs with the bank gates held open against the gated RTL, cycle by cycle (scripts/gating_compare.sh) |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco), in rounds until its check after the route counts nothing over, at most three |
-| `make signoff` | Rebuilds to GDS through the ECO stage, runs `signoff` and the project's own scripts (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
-| `make handoff` | The hand-off views, from the finished layout |
+| `make signoff` | Release 1.2: rebuilds the base from commit 82005c7 in build/base, runs the metal ECO on it, and runs `signoff` (signoff/omegna_acq_rev2.toml) and the project's own scripts on the revision, the layer comparison with the base and the changed-path timing among them (`SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
+| `make signoff-layout` | Lays this tree's RTL out from synthesis to GDS through the post-route ECO stage, as a base is built, and runs `signoff` and the own scripts on it |
+| `make revision-gds`, `revision-run`, `revision-checks` | The steps of `make signoff` after the base: the metal ECO and GDS, the sign-off run, the own scripts |
+| `make handoff` | The hand-off views, from the revision's layout |
 | `make routed-png` | Draws doc/omegna_acq_routed.png from a routed GDS |
