@@ -75,10 +75,14 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 # With the clock gates of release 1.1 the psum channel's region diverged near
-# the end of global placement (GPL-0307) at the stock step bound of 1.05, and
-# with the revision 2 RTL at 1.02. 1.00 and 1.01 both converged on the
-# revision 2 RTL. The base of release 1.2 keeps 1.02 in its own commit.
-export MAX_PLACE_STEP_COEF = 1.00
+# the end of global placement (GPL-0307) at the stock step bound of 1.05.
+export MAX_PLACE_STEP_COEF = 1.02
+# The placer's timing-driven buffers join no region, and on the revision 2
+# RTL one of them drove psum pins from outside the channel (and 1.02 then
+# diverged). They are dropped again at each timing pass, so that the buffers
+# of the repair step, after the region is released, are the only ones. The
+# base of release 1.2 keeps the stock setting in its own commit.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
