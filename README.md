@@ -140,9 +140,11 @@ Closed:
   and gating comparison, each seen to fail on a bad input.
 - Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
   doc/sram_clock_table.rst are generated from the release 1.1 layout.
-- CI: `make test` runs in three parallel sides; a dry run of commit 1bf92d3
-  from a clean clone with an empty HOME (.ci/run) passed in 19 minutes, on
-  this machine with nothing else running.
+- CI: `make test` runs in three parallel sides; a dry run of commit 194f529
+  from a clean clone with an empty HOME (.ci/run) passed in 27 minutes on
+  this machine (19 minutes for commit 1bf92d3 of release 1.1). The revision 2
+  checks lengthen the lock run, and the spare and layer tests add about a
+  minute.
 - Release 1.0: commit 5c2915a, tag v1.0 (run record *Release 1.0*); the
   kit's extra DRC rules passed on its layout (run 11, 863 rules, 4 h 42 min).
 
@@ -212,7 +214,7 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in three sides that run in parallel: model self-test and case check, then bench with coverage and mutants; four-state run, then power checks; flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test |
+| `make test` | The CI test, in three sides that run in parallel: model self-test and case check, then bench with coverage and mutants; four-state run, then power checks; flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test, the spare spread measurement on placed spares and the GDS layer comparison, each with its broken inputs |
 | `make cases` | Regenerates tests/cases from the model |
 | `make formal` | The proofs behind design review M1 |
 | `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate against tests/power/gate_bounds.txt (scripts/power_window.sh), and the chip's outputs with the bank gates held open against the gated RTL, cycle by cycle (scripts/gating_compare.sh) |
