@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/omegna_acq.toml
 
-.PHONY: all test model cases bench mutants xprop power-checks formal placed-png routed-png clean
+.PHONY: all test model cases bench mutants xprop power-checks formal formal-eng-rst placed-png routed-png clean
 
 all: test
 
@@ -35,9 +35,13 @@ power-checks:
 	grep -q "^POWER WINDOW FAIL: search window .* is not inside" build/owncheck/power_window/moved.log
 	scripts/gating_compare.sh
 
-# The proofs behind design review M1 (SymbiYosys with z3).
-formal:
+# The proofs behind design review M1 (SymbiYosys with z3), and the proof of
+# the engine soft reset's LOCK clear with its mutant (design review V7, V8).
+formal: formal-eng-rst
 	tests/formal/run_read_last.sh
+
+formal-eng-rst:
+	tests/formal/run_eng_rst_lock.sh
 
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -87,7 +91,7 @@ test:
 	$(MAKE) -j3 --output-sync=recurse test-rtl test-power test-flow
 
 test-rtl:
-	$(MAKE) -j1 model mutants
+	$(MAKE) -j1 model mutants formal-eng-rst
 
 test-power:
 	$(MAKE) -j1 xprop power-checks
