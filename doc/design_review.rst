@@ -431,8 +431,10 @@ so, and the README lists it as open.
        scan_shift the flops take their scan inputs and no spare is on a
        chain, so shift is unchanged.
      - Sign-off equivalence, compared with ``scan_en`` at 0 (pass, run 16),
-       and the scan shift simulation (pass). A bench check of the clear in
-       scan_capture was not run
+       the scan shift simulation (pass), and the proof of the clear on the
+       register file with every input free, ``test_mode`` and the lock event
+       included (tests/formal/run_eng_rst_lock.sh, k-induction, pass). A
+       bench run in scan_capture was not made
    * - V8
      - The interface says only that a crossing is seen within three cycles,
        not at which core_clk edge a write lands after its 40th SCLK rising
@@ -448,8 +450,12 @@ so, and the README lists it as open.
        request inside the chip, and checks only registers and pins.
      - Bench lock run, with the ENG_RST write placed on the lock cycle
        from the pins alone (pass), and sign-off mutants on the revised RTL
-       (100%, control 95%). A hand-made mutant of the hold term survives
-       (README, Open)
+       (100%, control 95%). A hand-made mutant of the hold term (ENG_RST's
+       next value without its hold, so the clear acts only in the write's
+       cycle) survives the bench, since in the functional mode the sequencers
+       are in reset while ENG_RST is 1. The register file proof with a free
+       lock event refutes it with a counterexample and passes on the design
+       (tests/formal/run_eng_rst_lock.sh, in ``make test``)
    * - V9
      - Neither document defines ``host_req``, ``host_write`` or the address
        register, or the edge at which the read-data register loads. If it
