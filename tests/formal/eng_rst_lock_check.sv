@@ -40,6 +40,7 @@ module eng_rst_lock_check (
 );
 
   logic eng_soft_rst;
+  logic lock_req;
   logic status_lock;
   logic status_irq;
 
@@ -95,7 +96,7 @@ module eng_rst_lock_check (
     .grid_rd_ptr      (),
     .grid_rd_ack      (grid_rd_ack),
     .grid_rd_data     (grid_rd_data),
-    .lock_req         (),
+    .lock_req         (lock_req),
     .lock_ack         (lock_ack),
     .lock_time        (lock_time),
     .status_irq       (status_irq),
@@ -109,12 +110,37 @@ module eng_rst_lock_check (
   logic past_lock = 1'b0;
   logic past_evt_lock = 1'b0;
   logic past_rst_n = 1'b0;
+  logic past_hs_rst_n = 1'b0;
+  logic past_lock_req = 1'b0;
 
   always_ff @(posedge core_clk) begin
     started <= 1'b1;
     past_lock <= status_lock;
     past_evt_lock <= evt_lock;
     past_rst_n <= core_rst_n_sync;
+    past_hs_rst_n <= hs_rst_n;
+    past_lock_req <= lock_req;
+  end
+
+  // A core reset since the last edge clears LOCK but not the capture
+  // request, and a handshake reset the request but not LOCK.
+  logic core_rst_seen;
+  logic hs_rst_seen;
+
+  always_ff @(posedge core_clk or negedge hs_rst_n) begin
+    if (!hs_rst_n) begin
+      hs_rst_seen <= 1'b1;
+    end else begin
+      hs_rst_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      core_rst_seen <= 1'b1;
+    end else begin
+      core_rst_seen <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -135,6 +161,12 @@ module eng_rst_lock_check (
       // returns to 0 it stays 0 until a verification raises it.
       if (status_lock && !past_lock && past_rst_n) begin
         assert (past_evt_lock);
+      end
+      // The capture request toggles only at an edge at which LOCK rises, so a
+      // lock event that ENG_RST overrides starts no LOCK_TIME capture.
+      if (!core_rst_seen && !hs_rst_seen && past_rst_n && past_hs_rst_n
+          && lock_req != past_lock_req) begin
+        assert (status_lock && !past_lock);
       end
       // status_irq follows the status bits as they are after the clear.
       assert (status_irq == |(dut.status_sticky & dut.irq_en));

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # Proof of the engine soft reset's LOCK clear on the register file with every
-# input free (tests/formal/eng_rst_lock_check.sv), and the same proof on the
-# mutant with the hold term of ENG_RST's next value stuck at 0, which the
-# functional bench cannot see. design must end in a proof and the mutant in a
-# counterexample; any other end (time-out, error, missing status) fails.
+# input free (tests/formal/eng_rst_lock_check.sv), and the same proof on two
+# mutants: the hold term of ENG_RST's next value stuck at 0, which the
+# functional bench cannot see, and the capture request toggled by the lock
+# event rather than by LOCK's rise. The design must end in a proof and each
+# mutant in a counterexample; any other end (time-out, error, missing status)
+# fails. With patch files as arguments, those are the mutants.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-patch_file=${1:-tests/formal/eng_rst_hold_stuck.patch}
+if [ $# -gt 0 ]; then
+  patches=("$@")
+else
+  patches=(tests/formal/eng_rst_hold_stuck.patch tests/formal/eng_rst_capture_on_event.patch)
+fi
 out=build/formal-dev/eng_rst_lock
 
 # TOOLS
@@ -19,36 +25,42 @@ for tool in sby yosys z3 patch; do
   fi
 done
 
-# MUTANT COPY
 mkdir -p "$out"
-cp rtl/reg_file.sv "$out/reg_file_hold_stuck.sv"
-if ! patch -s --no-backup-if-mismatch "$out/reg_file_hold_stuck.sv" "$patch_file"; then
-  echo "FAIL: $patch_file does not apply to rtl/reg_file.sv"
-  exit 1
-fi
-
-# PROOFS
 failed=0
-for task in design mutant; do
-  case $task in
-    design) expected=PASS ;;
-    mutant) expected=FAIL ;;
-  esac
 
+# One sby task: design (expected PASS) or mutant (expected FAIL, on the
+# mutant copy made just before).
+prove() {
+  local task=$1 name=$2 expected=$3 start seconds status
+  rm -rf "$out/$name"
   start=$(date +%s)
-  sby -f -d "$out/$task" tests/formal/eng_rst_lock.sby "$task" > "$out/$task.log" 2>&1 || true
+  sby -f -d "$out/$name" tests/formal/eng_rst_lock.sby "$task" > "$out/$name.log" 2>&1 || true
   seconds=$(( $(date +%s) - start ))
 
-  status=$(cut -d' ' -f1 "$out/$task/status" 2>/dev/null || echo ERROR)
-  grep -E "summary: (engine_|successful|counterexample|  failed)|Assert failed|DONE" "$out/$task.log" | sed 's/^SBY [0-9:]* //' | head -n 8
-  if [ "$status" = FAIL ] && ! ls "$out/$task"/engine_0/trace*.vcd > /dev/null 2>&1; then
+  status=$(cut -d' ' -f1 "$out/$name/status" 2>/dev/null || echo ERROR)
+  grep -E "summary: (successful|counterexample|  failed)|DONE" "$out/$name.log" | sed 's/^SBY [0-9:]* //' | head -n 6 || true
+  if [ "$status" = FAIL ] && ! ls "$out/$name"/engine_0/trace*.vcd > /dev/null 2>&1; then
     status=ERROR
   fi
 
-  echo "$task: $status in ${seconds} s, expected $expected"
+  echo "$name: $status in ${seconds} s, expected $expected"
   if [ "$status" != "$expected" ]; then
     failed=1
   fi
+}
+
+# PROOFS
+# sby copies every listed file for each task, the mutant copy too.
+cp rtl/reg_file.sv "$out/reg_file_mutant.sv"
+prove design design PASS
+for patch_file in "${patches[@]}"; do
+  name=mutant_$(basename "$patch_file" .patch)
+  cp rtl/reg_file.sv "$out/reg_file_mutant.sv"
+  if ! patch -s --no-backup-if-mismatch "$out/reg_file_mutant.sv" "$patch_file"; then
+    echo "FAIL: $patch_file does not apply to rtl/reg_file.sv"
+    exit 1
+  fi
+  prove mutant "$name" FAIL
 done
 
 if [ $failed -ne 0 ]; then
