@@ -7,9 +7,9 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-These notes are for release 1.1. Figures marked release 1.1 come from the
-clean-checkout run of commit eca352f, recorded in the run record Release
-1.1: power recovery, clean-checkout run. Its sign-off verdict is SIGNOFF
+These notes are for releases 1.1 and 1.2. Figures marked release 1.1 come
+from the clean-checkout run of commit eca352f, recorded in the run record
+Release 1.1: power recovery, clean-checkout run. Its sign-off verdict is SIGNOFF
 OPEN: every check passed except the top-layer check, which counts the
 TopMetal2 bond pads of the signal ports as wires and is held open as a fault
 of the sign-off tool. The chip is therefore not signed off, since only
@@ -19,10 +19,13 @@ them, come from run record Power over the search, release 1.0 layout.
 Release 1.2 is revision 2 of the same die, changed in metal on spare cells:
 the engine soft reset clears LOCK, and the ID reads revision 2 (Status
 outputs and Reset below). Pinout, supplies, clocks, board timing and scan
-are unchanged. Its first layout (run records Base of release 1.2 and Metal
-revision, release 1.2) holds every release 1.1 figure within a few
-picoseconds and draws 34.26 mW over the search and 2.50 mW idle; its release
-run from a clean checkout is still to be made.
+are unchanged. Its clean-checkout build (run record Release 1.2: metal
+revision from a clean checkout) holds every release 1.1 figure within a few
+picoseconds and draws 34.26 mW over the search and 2.50 mW idle. Its
+sign-off verdict is SIGNOFF OPEN on two faults of the sign-off tool: the
+top-layer check above, and the extraction of one spare tie net, which
+sign-off LVS finds whole. It is not signed off either. The pad list and the
+SRAM clock table in this folder come from that build.
 
 
 Supplies
@@ -207,25 +210,35 @@ and SRAM clock pin:
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.1)
-     - Slow
-     - Fast
+   * - Figure
+     - Slow, release 1.1
+     - Fast, release 1.1
+     - Slow, release 1.2
+     - Fast, release 1.2
      - Limit
    * - Insertion, func
      - 3.257 ns
      - 1.346 ns
+     - 3.244 ns
+     - 1.340 ns
      - 3.5 ns
    * - Insertion, scan modes
      - 3.257 ns
      - 1.409 ns
+     - 3.300 ns
+     - 1.453 ns
      - 3.5 ns
    * - Skew, func
      - 0.349 ns
      - 0.134 ns
+     - 0.349 ns
+     - 0.154 ns
      - 0.6 ns
    * - Skew, scan modes
      - 0.377 ns
      - 0.198 ns
+     - 0.405 ns
+     - 0.267 ns
      - 0.6 ns
 
 The clock uncertainty in every mode is 300 ps for setup and 50 ps for hold.
@@ -512,26 +525,31 @@ the 16 core supply pads as the only sources.
    * - Figure
      - Search (busy), release 1.1
      - Idle, release 1.1
+     - Search / idle, release 1.2
      - Search / idle, release 1.0
      - Limit
    * - Window of the workload run
      - 323,525 to 993,015 ns
      - 315 to 323,525 ns
      - the same windows
+     - the same windows
      -
    * - Core power
      - 34.21 mW
      - 2.48 mW
+     - 34.26 / 2.50 mW
      - 51.85 / 5.90 mW
      -
    * - Supply current at 1.2 V
      - 28.5 mA
      - 2.1 mA
+     - 28.6 / 2.1 mA
      - 43.2 / 4.9 mA
      -
    * - Static IR drop, worse rail
      - 3.34 mV (0.28%)
      - 1.02 mV (0.09%)
+     - 3.30 mV (0.28%) / 1.24 mV (0.10%)
      - 4.69 mV (0.39%) / 1.69 mV (0.14%)
      - 36 mV (3%)
 
@@ -591,11 +609,18 @@ What sign-off did not run
   They were run once on release 1.0's layout (run record Repeat closure run
   and the kit's extra DRC rules), and passed: 863 rules of the main, extra
   and density decks, fill on the whole die, with no marker counted. They have
-  not been run on the release 1.1 layout.
+  not been run on the release 1.1 layout. On the release 1.2 layout they
+  passed in the same way (run record Release 1.2: metal revision from a
+  clean checkout).
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
   routed signal rises above Metal5.
+- From release 1.2, the parasitics check. It stands as a tool row too: the
+  extractor leaves one Metal2 segment out of the spare tie net
+  spare_037_lo_0, which ties eight unused spare inputs low, and reads the net
+  as two parts. Sign-off LVS finds the net whole, and the project's wire
+  check confirms the geometry of every spare tie net.
 
 The electrical items that run 07 left open at the psum SRAM pins (slew and
 capacitance at the slow corner) are met in release 1.1, in every mode at

@@ -37,7 +37,7 @@ gate joins:
    * - spare_001_a21o_0
      - Read data bit 1 set
 
-By kind: 3 NOR2, 3 NAND2, 2 AND2, 2 MUX2, 1 inverter, 1 AND-OR and, of the
+By kind: 4 NOR2, 3 NAND2, 2 AND2, 2 MUX2, 1 inverter, 1 AND-OR and, of the
 19 free spares of each cluster, none of the flops, OR2 gates or second
 inverters. The LOCK next-state net had the two loads that the specification
 names (the LOCK register and one gate of the ``status_irq`` logic), and both

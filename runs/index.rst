@@ -199,3 +199,13 @@ Area is standard-cell area without fillers.
      - 0
      - 572,614
      - Revision 2 on 13 spares: no cell changed, 89 nets rerouted, nine masks; equivalence and frozen pass; 34.26 mW
+   * - :doc:`17 <17_release_1_2>` release 1.2
+     - 3ca3c51, clean checkout; base 82005c7
+     - Base and metal ECO to GDS, sign-off, own checks, hand-off, idle window, release run, extra DRC
+     - +1.415 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - not rerun
+     - 0
+     - 572,614
+     - Release 1.2: base and revision rebuilt byte for byte; SIGNOFF OPEN on the two tool rows; release run FAIL on those rows only, record 20 of 20; extra DRC rules pass (863 rules, 4 h 36 min); 34.26 mW busy, 2.50 mW idle

@@ -17,3 +17,21 @@ omegna_acq,setup_slack_ns,1.43488
 omegna_acq,synth_cells,34557
 omegna_acq,timed_endpoints,43661
 omegna_acq,wire_length_um,1.55622e+06
+omegna_acq-rev2,bench_lanes,32
+omegna_acq-rev2,bench_search_cycles,66954
+omegna_acq-rev2,cell_area_um2,572614
+omegna_acq-rev2,core_area_um2,3.41943e+06
+omegna_acq-rev2,die_area,6.7081e+06
+omegna_acq-rev2,die_area_um2,6.7081e+06
+omegna_acq-rev2,excepted_endpoints,19790
+omegna_acq-rev2,exceptions,25
+omegna_acq-rev2,hold_slack_ns,0.087378
+omegna_acq-rev2,max_delays_ns,30
+omegna_acq-rev2,multicycles,3
+omegna_acq-rev2,period_ns,10
+omegna_acq-rev2,power_mw,34.2635
+omegna_acq-rev2,search_cost,1.02164
+omegna_acq-rev2,setup_slack_ns,1.41514
+omegna_acq-rev2,synth_cells,34666
+omegna_acq-rev2,timed_endpoints,43661
+omegna_acq-rev2,wire_length_um,1.56575e+06

@@ -8,50 +8,50 @@ Gold code, transforms the partial sums with a 16-point FFT and accumulates a
 snapshot before it raises LOCK. The host uses SPI. The core runs at 100 MHz
 with six SRAMs in a QFN-64 pad ring, and is implemented as one flat level.
 
-![Routed layout, release 1.2 revision 2](doc/omegna_acq_routed_1_2.png)
+![Routed layout, release 1.2](doc/omegna_acq_routed_1_2.png)
 
-The picture is the routed GDS of revision 2 (release 1.2 in progress), with
-the seal ring and fill: the base of commit 82005c7, laid out from a clean
-checkout, patched in metal by the ECO stage at commit 99a9931 (run 16).
-Snapshot SRAMs sit on the north edge, psum SRAMs on the east with their port
-logic in the channel between them, grid SRAMs on the south, the logic and its
-68 spare clusters between them, and the QFN-64 pad ring with bond pads.
+The picture is the routed GDS of release 1.2 with the seal ring and fill,
+from the clean-checkout build of run 17: the base of commit 82005c7 with its
+68 spare clusters, patched in metal on 13 of its spares. Snapshot SRAMs sit
+on the north edge, psum SRAMs on the east with their port logic in the
+channel between them, grid SRAMs on the south, the logic and its spare
+clusters between them, and the QFN-64 pad ring with bond pads.
 doc/omegna_acq_routed_1_1.png is release 1.1's, doc/omegna_acq_routed.png
 release 1.0's.
 
 ## Targets and measured figures
 
-Release 1.1 is the last finished release. Release 1.2 is a metal revision of
-a base that carries spare cells (specification, Spare cells and Metal
-revision): the engine soft reset clears LOCK, and the ID reads revision 2.
-Its base and its revision have each been laid out and judged, but the
-release itself (a clean-checkout rebuild of both, the release run, the
-hand-off and the kit's extra DRC rules) is still open. Nothing is signed
-off: every verdict below is SIGNOFF OPEN or FAIL on tool rows alone (see
-Open).
+Release 1.2 is the last release: revision 2 of the chip, made in metal only
+on a base that carries spare cells (specification, Spare cells and Metal
+revision). The engine soft reset clears LOCK, and the ID reads 0x0AC9_2002.
+Nothing is signed off: the verdicts are SIGNOFF OPEN on tool rows alone (see
+Open), and no run can be SIGNOFF PASS while they stand.
 
-- **Release 1.1**, the power recovery, commit 83730f9, tag v1.1: one
-  `make signoff SIGNOFF_FLAGS=--record` and one `make handoff` on a clean
-  checkout of commit eca352f (run 14); SIGNOFF OPEN, 28 checks passed, the
-  top-layer tool row open. Release 1.0 is commit 5c2915a, tag v1.0 (run
-  record *Release 1.0*). Each stays buildable: check out its commit and run
-  `make signoff` there.
+- **Release 1.2**, the commit tagged v1.2, which adds run 17's record. Built
+  from a clean checkout of commit 3ca3c51 with an empty build folder: one
+  `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from its commit
+  82005c7, ran the metal ECO and signed off the revision (SIGNOFF OPEN, 27
+  checks passed, open only on the two tool rows), then `make handoff`, the
+  idle window and the `--release` run on that build, and the kit's extra DRC
+  rules on the same layout. The release commit adds the records, the ENG_RST
+  proof and the pending rows' new reason texts, and changes no input of the
+  flow. Every figure of release 1.2 below comes from run 17.
 - **Release 1.2 base**, commit 82005c7: release 1.1's RTL and flow with 612
-  spare cells, `make signoff` on a clean checkout of that commit (run 15).
-  SIGNOFF FAIL with 27 checks passed and parasitics failed, on the
-  extractor's split of one spare tie net, now a tool row; with it, that check
-  reads OPEN on the same layout.
-- **Release 1.2 revision**, on that base: the metal ECO, the revised RTL's
-  synthesis and sign-off at commit 99a9931 in the working tree (run 16).
-  SIGNOFF FAIL with 28 checks passed; routing and parasitics failed on the
-  two tool rows, whose keys did not yet cover the revision's name (they read
-  OPEN with the keys of commit 8055f76), and record, since runs/signoff.csv
-  has no row for the revision until the release run.
+  spare cells (run 15, clean checkout): SIGNOFF FAIL with 27 checks passed and
+  only parasitics failed, on the extractor's fault that is now a tool row
+  (that check alone then read OPEN). The rebuild of run 17 gave the same
+  routed database byte for byte.
+- **Release 1.1**, commit 83730f9, tag v1.1: one `make signoff
+  SIGNOFF_FLAGS=--record` and one `make handoff` on a clean checkout of
+  commit eca352f (run 14); SIGNOFF OPEN, 28 checks passed, the top-layer tool
+  row open. Release 1.0 is commit 5c2915a, tag v1.0 (run record *Release
+  1.0*). Each stays buildable: check out its commit and run `make signoff`
+  there.
 
-| Target | Specification | Release 1.1 | Release 1.2 base | Release 1.2 revision | Source |
+| Target | Specification | Release 1.1 (run 14) | Release 1.2 base (run 15) | Release 1.2 (run 17) | Source |
 |---|---|---|---|---|---|
 | Power over the search (workload) | at most 44.07 mW (1.1 goal) | **34.21 mW**, 28.5 mA | 34.26 mW | **34.26 mW**; goal met | sign-off, search window |
-| Power, idle | | 2.48 mW, 2.1 mA | not run | 2.50 mW, 2.1 mA; IR 0.10% | sign-off, idle window |
+| Power, idle | | 2.48 mW, 2.1 mA; IR 0.09% | 2.50 mW, 2.1 mA; IR 0.10% | **2.50 mW**, 2.1 mA; IR 0.10% | sign-off, idle window |
 | Static IR drop | 3% per rail | 0.28% (3.34 mV) | 0.28% (3.30 mV) | 0.28% (3.30 mV) | sign-off, pads as sources |
 | Setup, func | 10 ns at slow, 5% OCV, 300 ps | +1.435 ns slow, +3.164 typ, +3.715 fast | +1.419, +3.266, +3.767 ns | +1.415, +3.262, +3.764 ns | sign-off |
 | Setup, scan_shift / scan_capture | 40 ns / 10 ns | +2.600 / +1.435 ns at slow | +2.470 / +1.419 ns | +2.468 / +1.415 ns | sign-off |
@@ -63,22 +63,31 @@ Open).
 | Slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 | 28 of 28 | 28 of 28 | sign-off |
 | Hold buffers | under 8% of cell area | 0.47% | 0.44% | 0.44% | own script |
 | Utilization | 53% routed, 1 point either way | 52.01% | 52.30% | 52.30% | own script |
-| Spares | 1% to 2% of cells, every register within 150 um of a complete cluster | | 612 (1.81%, 2.41% with ties), 68 clusters, worst 141.9 um | 13 used, the same reach | own script |
-| Metal revision | no cell added, moved, removed or resized; top metals held | | | 0 / 0 / 0 / 0 cells, 89 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4, TopVia1 to TopMetal2 unchanged | sign-off frozen, own layer comparison |
+| Spares | 1% to 2% of cells, every register within 150 um of a complete cluster | none | 612 (1.81%, 2.41% with ties), 68 clusters, worst 141.9 um | 13 used (4 NOR2, 3 NAND2, 2 AND2, 2 MUX2, 1 inverter, 1 A21O), the same reach | own script |
+| Metal revision | no cell added, moved, removed or resized; top metals held | | | 0 / 0 / 0 / 0 cells, 89 nets rerouted (35 by the ECO); masks Metal1 to Metal5 and Via1 to Via4, TopVia1 to TopMetal2 unchanged | sign-off frozen, own layer comparison |
 | Equivalence, RTL | the synthesis and the RTL of the release | pass | pass | pass, against the revised RTL | sign-off |
 | Routing, antennas | clean, no signal above Metal5 | 0 markers, 0 antennas | the same | the same | sign-off, layers script |
-| LVS, DRC | clean | clean; extra rules not run | clean; extra rules not run | clean; extra rules not run | sign-off |
+| LVS, DRC | clean | clean; extra rules not run | clean; extra rules not run | clean; extra rules pass (863 rules, 0 markers) | sign-off |
 | Cells | about 30,000 | 34,557 at synthesis | 34,557 | 34,666 at synthesis of the revised RTL | sign-off |
 | Cell area | | 562,885 um2 | 572,614 um2 | 572,614 um2 | sign-off |
 | Search cost | at most 1.10 | 1.02 (66,954 cycles) | the same | the same | sign-off bench |
 | Bench, coverage, mutants | pass, 90%, bars | 12 runs; 99.3% lines, 98.3% branches; mutants 100%, control 95% | the same | 12 runs with the revision 2 checks; 99.3%, 98.3%; 100%, 95% | sign-off |
 | Four-state run, scan chains | no unknown control output; four chains flush | pass; 1171 each, flush | pass; flush, 68 spare flops off the chains | pass; flush | own scripts |
-| Release run (`--release`) | nothing open | fails only on the top-layer tool row | not run | not run | sign-off |
+| Release run (`--release`) | nothing open | fails only on the top-layer tool row | not run | fails only on the two tool rows; record 20 of 20 | sign-off |
 
 ## Status
 
 Closed:
 
+- Release 1.2 (run 17): the clean-checkout rebuild with one `make signoff
+  SIGNOFF_FLAGS=--record` (base from commit 82005c7, metal ECO, sign-off of
+  the revision and every own script, 2 h 56 min), SIGNOFF OPEN on the two
+  tool rows alone; `make handoff`; the idle window; the `--release` run,
+  which fails on those two rows alone (29 passed, the lock, frozen, goals
+  and record checks among them); the kit's extra DRC rules on the release
+  layout, which passed (863 rules, no marker counted, 4 h 36 min).
+  runs/signoff.csv holds the record run's row for omegna_acq-rev2.
+  doc/pads.rst and doc/sram_clock_table.rst are generated from this layout.
 - Release 1.2 function (specification, Status and interrupt and Metal
   revision; interface specification, registers and Requests that meet):
   the engine soft reset clears LOCK and the ID reads revision 2, with the
@@ -87,18 +96,26 @@ Closed:
 - The testbench's revision 2 checks, each seen to fail on the 1.1 RTL (every
   run on the ID, the lock run on LOCK, the pins, the capture and the next
   frame) and passing on the revised RTL; coverage and mutants held.
-- The base with spare cells (run 15, commit 82005c7, clean checkout): 68
-  clusters placed from the global placement by query, 612 spares, every
-  register within 141.9 um of a complete cluster, every 1.1 target held.
-- The metal ECO stage (flow/eco_metal.tcl) and its first run on that base
-  (run 16): 13 spares by query, 35 nets routed again, no cell added, removed,
-  moved or resized, frozen and equivalence checks passing, every 1.1 target
-  held, every own script passing.
+- The proof of the ENG_RST clear on the register file with every input free,
+  test mode and the lock event included (`make formal-eng-rst`, in `make
+  test`): k-induction passes on the design, and it refutes two hand-made
+  mutants, the hold term of ENG_RST's next value stuck at 0 (which the
+  functional bench cannot see, since the sequencers are in reset while
+  ENG_RST is 1) and a capture request toggled by an overridden lock event.
+- The base with spare cells (run 15, commit 82005c7, clean checkout, and
+  again byte for byte in run 17): 68 clusters placed from the global
+  placement by query, 612 spares, every register within 141.9 um of a
+  complete cluster, every 1.1 target held.
+- The metal ECO stage (flow/eco_metal.tcl), run 16 and again in run 17 with
+  the same routed database: 13 spares by query, 35 nets routed again, no
+  cell added, removed, moved or resized, frozen and equivalence checks
+  passing, every 1.1 target held, every own script passing.
 - The project's new scripts, each seen to fail on a bad input: spare spread
   (tests/flow/spares.sh), GDS layer comparison
   (tests/flow/gds_layer_diff.sh), wire connectivity of the spare tie nets
-  (tests/flow/wire_connectivity.sh, needs a routed database) and the timing
-  through the used spares (scripts/eco_paths.tcl).
+  (tests/flow/wire_connectivity.sh, needs a routed database), the timing
+  through the used spares (scripts/eco_paths.tcl) and the ENG_RST proof
+  (tests/formal/run_eng_rst_lock.sh, on its mutants).
 - Release 1.1, power recovery (run 14): power over the search window
   34.21 mW against 51.85 mW for release 1.0 (34% less, goal 44.07 mW met by
   the sign-off goals check), idle 2.48 mW against 5.90 mW, with every target
@@ -139,43 +156,42 @@ Closed:
   report, four-state run, scan shift simulation, power windows, power table
   and gating comparison, each seen to fail on a bad input.
 - Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
-  doc/sram_clock_table.rst are generated from the release 1.1 layout.
-- CI: `make test` runs in three parallel sides; a dry run of commit 194f529
-  from a clean clone with an empty HOME (.ci/run) passed in 27 minutes on
-  this machine (19 minutes for commit 1bf92d3 of release 1.1). The revision 2
-  checks lengthen the lock run, and the spare and layer tests add about a
-  minute.
+  doc/sram_clock_table.rst are generated from the release 1.2 layout (run
+  17).
+- CI: `make test` runs in three parallel sides; a dry run of commit 4c23e9d
+  from a clean clone with an empty HOME (.ci/run) passed in 31 minutes on
+  this machine, beside the release run and the extra DRC run (27 minutes
+  for commit 194f529 alone). The ENG_RST proof adds a few seconds.
 - Release 1.0: commit 5c2915a, tag v1.0 (run record *Release 1.0*); the
   kit's extra DRC rules passed on its layout (run 11, 863 rules, 4 h 42 min).
 
 Open:
 
-- Release 1.2 itself: `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout (it rebuilds the base from commit 82005c7, runs the metal ECO and
-  signs off the revision), `make handoff`, the `--release` run with its
-  record, and the kit's extra DRC rules on that layout (about 5 hours). None
-  has run; the figures above for release 1.2 come from runs 15 and 16. The
-  pad list and SRAM clock table in doc/ are still release 1.1's.
 - `routing:top_layer` is a tool row: the check counts ports, and the 36
   signal ports sit on the kit's TopMetal2 bond pads. No signal wire is above
   Metal5, and scripts/layers_pins.tcl checks the layers in its place. Tried
-  again with signoff 1.6d on the release 1.2 base and revision, with the same
-  result. Because of this row no verdict can be PASS.
+  again with signoff 1.6d on the release 1.2 layout (run 17), with the same
+  result. Because of this row no verdict can be PASS, and the `--release`
+  run, which allows nothing open, fails on it.
 - `parasitics` is a tool row from release 1.2 on: the extractor leaves one
   Metal2 segment out of the spare tie net spare_037_lo_0 and reads the net as
   two parts, where sign-off LVS finds it whole; scripts/wire_connectivity.tcl
-  checks the tie nets' geometry in its place (run 15).
+  checks the tie nets' geometry in its place (runs 15 to 17). It also fails
+  the `--release` run.
 - The revision changes nine masks (Metal1 to Metal5, Via1 to Via4). The ECO
   destroys only the 35 changed nets, but the detailed router also rewrote 35
   clock nets and about 20 signal neighbours, which brings Metal4, Metal5 and
   their vias in. Holding those layers needs the changed nets routed in a
-  session where every other net is fixed (run 16).
-- The idle-window power of the base was not run.
-- A hand-made mutant of the new logic (the hold term of ENG_RST's next value
-  stuck at 0) survives the bench: its effect shows only in scan_capture with a
-  verification running. Sign-off's mutant set did not draw it.
-- The kit's extra DRC rules have not been run on the release 1.1 layout
-  either; on release 1.0 they took 4 h 42 min and passed.
+  session where every other net is fixed (runs 16 and 17).
+- Design review V5 has no bench run: a CTRL write of ADC_RST with ENG_RST,
+  or a START, during a LOCK_TIME capture. The specification states the
+  outcome, which revision 2 does not change. The clear in scan_capture
+  (V7) is covered by the register file proof, not by a chip-level run.
+- The sign-off mutant that inverts psum_buffer's read_last survives the bench
+  and is proved unobservable (design review M1); it is listed, not killed.
+- The kit's extra DRC rules have not been run on the release 1.1 layout;
+  they passed on the layouts of release 1.0 (run 11) and release 1.2
+  (run 17).
 
 ## Hand-off
 
@@ -214,9 +230,9 @@ KLayout with its Python module ($PYTHON_EXE), SymbiYosys with z3 (for
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in three sides that run in parallel: model self-test and case check, then bench with coverage and mutants; four-state run, then power checks; flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test, the spare spread measurement on placed spares and the GDS layer comparison, each with its broken inputs |
+| `make test` | The CI test, in three sides that run in parallel: model self-test and case check, then bench with coverage and mutants, then the ENG_RST proof; four-state run, then power checks; flow through global placement with its checks, early sign-off run, floorplan check and its broken-input test, the spare spread measurement on placed spares and the GDS layer comparison, each with its broken inputs |
 | `make cases` | Regenerates tests/cases from the model |
-| `make formal` | The proofs behind design review M1 |
+| `make formal` | The proofs behind design review M1, and `make formal-eng-rst`, the proof of the ENG_RST clear with its two mutants (also in `make test`) |
 | `make power-checks` | The power windows of the workload run and their failing input, the load duty of the register banks and the activity of each clock gate against tests/power/gate_bounds.txt (scripts/power_window.sh), and the chip's outputs with the bank gates held open against the gated RTL, cycle by cycle (scripts/gating_compare.sh) |
 | `make place` | Synthesis, floorplan, power grid, placement |
 | `make eco` | The ECO stage on the routed design of FLOW_VARIANT (variant NAME_eco), in rounds until its check after the route counts nothing over, at most three |
