@@ -15,8 +15,9 @@ with an empty build folder and an empty HOME:
 - the kit's extra DRC rules, on a layout that is the same as this build's
   (see Extra DRC rules).
 
-The release commit, tagged v1.2, adds to commit 3ca3c51 this record, the
-runs/signoff.csv that the record run wrote (byte for byte), the pad list and
+The release commit, 4f3bf06 (tag v1.2), adds to commit 3ca3c51 this
+record, the runs/signoff.csv that the record run wrote (byte for byte), the
+pad list and
 SRAM clock table of this build, the README and integration notes with these
 figures, and the pending rows' reason texts naming this layout. Before it,
 three commits added the proof of the ENG_RST clear on the register file

@@ -27,7 +27,7 @@ revision). The engine soft reset clears LOCK, and the ID reads 0x0AC9_2002.
 Nothing is signed off: the verdicts are SIGNOFF OPEN on tool rows alone (see
 Open), and no run can be SIGNOFF PASS while they stand.
 
-- **Release 1.2**, the commit tagged v1.2, which adds run 17's record. Built
+- **Release 1.2**, commit 4f3bf06, tag v1.2, which adds run 17's record. Built
   from a clean checkout of commit 3ca3c51 with an empty build folder: one
   `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from its commit
   82005c7, ran the metal ECO and signed off the revision (SIGNOFF OPEN, 27
