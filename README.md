@@ -183,6 +183,11 @@ Open:
   clock nets and about 20 signal neighbours, which brings Metal4, Metal5 and
   their vias in. Holding those layers needs the changed nets routed in a
   session where every other net is fixed (runs 16 and 17).
+- The base's own full sign-off (run 15, from commit 82005c7) read SIGNOFF
+  FAIL with parasitics the only failed check, before the extractor's fault
+  was a tool row; with the row, that check alone reads OPEN on the same
+  layout. That commit's pending list does not carry the row, and `make
+  signoff` signs off the revision, not the base.
 - Design review V5 has no bench run: a CTRL write of ADC_RST with ENG_RST,
   or a START, during a LOCK_TIME capture. The specification states the
   outcome, which revision 2 does not change. The clear in scan_capture
