@@ -158,10 +158,10 @@ Closed:
 - Hand-off: `make handoff` builds the views listed below; doc/pads.rst and
   doc/sram_clock_table.rst are generated from the release 1.2 layout (run
   17).
-- CI: `make test` runs in three parallel sides; a dry run of commit 4c23e9d
-  from a clean clone with an empty HOME (.ci/run) passed in 31 minutes on
-  this machine, beside the release run and the extra DRC run (27 minutes
-  for commit 194f529 alone). The ENG_RST proof adds a few seconds.
+- CI: `make test` runs in three parallel sides; a dry run of commit b3ee1e8
+  from a clean clone with an empty HOME (.ci/run) passed in 30 minutes on
+  this machine (4c23e9d in 31 minutes beside the release and extra DRC
+  runs). The ENG_RST proof adds a few seconds.
 - Release 1.0: commit 5c2915a, tag v1.0 (run record *Release 1.0*); the
   kit's extra DRC rules passed on its layout (run 11, 863 rules, 4 h 42 min).
 
