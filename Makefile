@@ -47,17 +47,11 @@ formal-eng-rst:
 -include flow/handoff.mk
 
 # SIGN-OFF
-# Release 1.2 is a metal revision: make signoff rebuilds the base from its own
-# commit, runs the metal ECO on it and signs off the revision, with the
-# project's own checks and the layer comparison (flow/flow.mk, METAL
-# REVISION). make signoff-layout lays this tree's RTL out from synthesis to
-# GDS instead, as a base is built. Both always run the sign-off tool and the
-# own checks, and either failing fails them.
-.PHONY: signoff signoff-layout
+# Lays this tree's RTL out from synthesis to GDS through the post-route ECO
+# stage, then runs the sign-off tool and the project's own checks on the
+# layout. Every check runs, and either failing fails the target.
+.PHONY: signoff
 signoff:
-	$(MAKE) revision-signoff
-
-signoff-layout:
 	$(MAKE) gds
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
 

@@ -1,6 +1,7 @@
 # The flow times the functional mode with the scan enable left free, so that
 # placement, the tree and hold repair also see the shift paths. Sign-off holds
 # scan_en by case analysis in every mode.
+source /opt/signoff/sdc.tcl
 source constraints/func.sdc
 
 # SCAN ENABLE

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 create_clock -name core_clk -period 10.0 [get_ports core_clk]
 create_clock -name adc_clk -period 50.0 [get_ports adc_clk]

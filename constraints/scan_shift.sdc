@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 

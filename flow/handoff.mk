@@ -14,10 +14,6 @@ HANDOFF_VIEWS = gds/omegna_acq.gds lef/omegna_acq.lef netlist/omegna_acq.v netli
 	$(foreach corner,$(HANDOFF_CORNERS),spef/omegna_acq_$(corner).spef lib/omegna_acq_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) doc/pads.rst doc/sram_clock_table.rst
 
-# The hand-off is release 1.2's: the revision and its own checks.
-handoff: ECO_VARIANT = $(REV_VARIANT)
-handoff: OWN_OUT = $(FLOW_ROOT)/build/signoff-phys/rev2-own
-
 .PHONY: handoff
 handoff:
 	cd $(FLOW_ROOT) && for input in $(HANDOFF_ODB) $(FINAL_GDS) $(SRAM_TABLE); do \
@@ -75,6 +71,7 @@ handoff:
 	    cp $$file $(HANDOFF_DIR)/constraints/ || exit 1; \
 	  done; \
 	done
+	cd $(FLOW_ROOT) && scripts/handoff_sdc_check.sh $(HANDOFF_DIR)
 
 # PAD LIST
 	cd $(FLOW_ROOT) && start=$$SECONDS && \

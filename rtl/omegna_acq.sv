@@ -598,6 +598,7 @@ module omegna_acq #(
   logic [3:0]  lock_bin;
   logic [15:0] lock_mag;
   logic [2:0]  lock_cand;
+  logic        lock_latched;
 
   verify_seq #(
     .LANES (LANES)
@@ -628,7 +629,8 @@ module omegna_acq #(
     .lock_phase       (lock_phase),
     .lock_bin         (lock_bin),
     .lock_mag         (lock_mag),
-    .lock_cand        (lock_cand)
+    .lock_cand        (lock_cand),
+    .lock_latched     (lock_latched)
   );
 
   // HOST INTERFACE
@@ -698,6 +700,7 @@ module omegna_acq #(
     .lock_bin         (lock_bin),
     .lock_mag         (lock_mag),
     .lock_cand        (lock_cand),
+    .lock_latched     (lock_latched),
     .peak_count       (peak_count),
     .peak_value       (peak_value),
     .peak_row         (peak_row),

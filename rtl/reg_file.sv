@@ -56,6 +56,7 @@ module reg_file #(
   input  logic [3:0]   lock_bin,
   input  logic [15:0]  lock_mag,
   input  logic [2:0]   lock_cand,
+  input  logic         lock_latched,
   input  logic [3:0]   peak_count,
   input  logic [127:0] peak_value,
   input  logic [79:0]  peak_row,
@@ -107,6 +108,14 @@ module reg_file #(
   // Revision 2: the engine soft reset clears LOCK (specification, Metal revision).
   localparam logic [31:0] ID_VALUE = {16'h0AC9, 8'(LANES), 8'h02};
 
+  // ENGINE BUSY
+  // The search-done event is still in flight for one cycle after the
+  // sequencer drops busy, and a START accepted in that cycle would meet it.
+  // The register file holds the engine busy until SEARCH_DONE is set.
+  logic engine_busy;
+
+  assign engine_busy = busy || evt_search_done;
+
   // REQUEST DECODE
   logic host_wr;
   logic host_rd;
@@ -125,16 +134,16 @@ module reg_file #(
   assign config_wr = host_wr && host_addr >= ADDR_NCO_FREQ && host_addr <= ADDR_VERIFY_THR;
 
   assign start_wr = host_wr && host_addr == ADDR_CTRL && host_wdata[8];
-  assign start_ok = !busy && !eng_soft_rst && !host_wdata[1];
+  assign start_ok = !engine_busy && !eng_soft_rst && !host_wdata[1];
 
-  assign adc_rst_refused = host_wr && host_addr == ADDR_CTRL && host_wdata[0] && busy;
+  assign adc_rst_refused = host_wr && host_addr == ADDR_CTRL && host_wdata[0] && engine_busy;
   assign adc_cfg_refused = host_wr && host_addr == ADDR_ADC_CFG && !adc_soft_rst;
-  assign config_refused = config_wr && busy;
+  assign config_refused = config_wr && engine_busy;
   assign start_refused = start_wr && !start_ok;
   assign write_ignored = adc_rst_refused || adc_cfg_refused || config_refused || start_refused;
 
   // GRID_DATA reads the grid only while the engine is idle and out of reset
-  assign grid_rd_ok = !busy && !eng_soft_rst;
+  assign grid_rd_ok = !engine_busy && !eng_soft_rst;
 
   // START PULSE
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
@@ -193,7 +202,7 @@ module reg_file #(
           default: ;
         endcase
 
-        if (!busy) begin
+        if (!engine_busy) begin
           case (host_addr)
             ADDR_NCO_FREQ: nco_freq <= host_wdata;
             ADDR_CODE_TAPS: begin
@@ -275,7 +284,6 @@ module reg_file #(
   logic lock_ack_seen;
   logic lock_ack_done;
   logic lock_time_valid;
-  logic locked;             // LOCK_TS is valid
   logic [31:0] lock_time_copy;
 
   sync_2ff u_lock_ack_sync (
@@ -301,17 +309,12 @@ module reg_file #(
     if (!core_rst_n_sync) begin
       lock_time_valid <= 1'b0;
       lock_time_copy <= 32'd0;
-      locked <= 1'b0;
     end else if (search_start) begin
       lock_time_valid <= 1'b0;
-      locked <= 1'b0;
     end else begin
       if (lock_ack_seen != lock_ack_done) begin
         lock_time_valid <= 1'b1;
         lock_time_copy <= lock_time;
-      end
-      if (evt_lock) begin
-        locked <= 1'b1;
       end
     end
   end
@@ -359,7 +362,7 @@ module reg_file #(
     case (host_addr)
       ADDR_ID:          read_value = ID_VALUE;
       ADDR_CTRL:        read_value = {29'd0, verify_en, eng_soft_rst, adc_soft_rst};
-      ADDR_STATUS:      read_value = {19'd0, lock_time_valid, buf1_full, buf0_full, verifying, busy,
+      ADDR_STATUS:      read_value = {19'd0, lock_time_valid, buf1_full, buf0_full, verifying, engine_busy,
                                       3'd0, status_sticky};
       ADDR_IRQ_EN:      read_value = {27'd0, irq_en};
       ADDR_ADC_CFG:     read_value = {25'd0, qshift, 2'd0, decim};
@@ -378,7 +381,7 @@ module reg_file #(
       ADDR_PEAK_COUNT:  read_value = {28'd0, peak_count};
       ADDR_LOCK_PHASE:  read_value = {21'd0, lock_phase};
       ADDR_LOCK_INFO:   read_value = {5'd0, lock_cand, 4'd0, lock_bin, lock_mag};
-      ADDR_LOCK_TS:     read_value = locked ? verify_ts : 32'd0;
+      ADDR_LOCK_TS:     read_value = lock_latched ? verify_ts : 32'd0;
       ADDR_LOCK_TIME:   read_value = lock_time_copy;
       ADDR_GRID_PTR:    read_value = {20'd0, grid_ptr};
       default: begin

@@ -38,7 +38,8 @@ module verify_seq #(
   output logic [10:0] lock_phase,
   output logic [3:0]  lock_bin,
   output logic [15:0] lock_mag,
-  output logic [2:0]  lock_cand
+  output logic [2:0]  lock_cand,
+  output logic        lock_latched       // a lock event since the last START: LOCK_TS is valid
 );
 
   localparam int CENTRE = LANES / 2;
@@ -235,22 +236,27 @@ module verify_seq #(
   end
 
   // LOCK RESULTS
+  // The results and the flag behind LOCK_TS are latched at one edge by one
+  // event, so an engine soft reset cannot latch the one without the other.
   always_ff @(posedge verify_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lock_phase <= 11'd0;
       lock_bin <= 4'd0;
       lock_mag <= 16'd0;
       lock_cand <= 3'd0;
+      lock_latched <= 1'b0;
     end else if (start) begin
       lock_phase <= 11'd0;
       lock_bin <= 4'd0;
       lock_mag <= 16'd0;
       lock_cand <= 3'd0;
+      lock_latched <= 1'b0;
     end else if (lock_now) begin
       lock_phase <= phase;
       lock_bin <= cand_bin;
       lock_mag <= final_value;
       lock_cand <= cand;
+      lock_latched <= 1'b1;
     end
   end
 

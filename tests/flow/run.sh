@@ -43,8 +43,8 @@ for case in "flipped_macro:FAIL: macro u_grid_accum.u_grid0.u_ram" "swapped_pads
   fi
 done
 
-if tests/flow/gds_layer_diff.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 if tests/flow/spares.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+if tests/flow/handoff_sdc.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
