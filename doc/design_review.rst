@@ -392,19 +392,25 @@ so, and the README lists it as open.
        capture completing (pass). ENG_RST at each edge from three before to
        three after was not run
    * - V5
-     - A LOCK_TIME capture takes up to about 25 core_clk cycles after the
-       lock edge (four adc_clk periods and the acknowledge), and BUSY can
-       fall within that time. A CTRL write of 0x3 (ADC_RST and ENG_RST) that
-       lands then is accepted, and the ADC soft reset clears the capture
-       handshake, so the capture that the revision says completes is cut. A
-       START that lands then clears LOCK_TIME_VALID before the old capture
-       sets it again.
+     - A LOCK_TIME capture takes up to about 25 core_clk cycles after LOCK
+       rises (four adc_clk periods and the acknowledge). A CTRL write of 0x3
+       (ADC_RST and ENG_RST) accepted in that time would clear the capture
+       handshake through the ADC soft reset, and an accepted START would
+       clear LOCK_TIME_VALID before the capture sets it. The finding assumed
+       that BUSY can fall within a capture, which it cannot.
      - Low
-     - The specification states the outcome that the base gives in both
-       cases, because the revision changes neither path, and the testbench
-       checks it.
-     - Not yet run: no bench check writes ADC_RST with ENG_RST, or START,
-       during a capture
+     - None needed. BUSY stays 1 from LOCK rising until the verification
+       pass has left the grid, which takes the FFT of the lanes above LANES / 2,
+       32 cycles a lane: at least 352 cycles at LANES = 24 and 480 at
+       LANES = 32. A write that lands during a capture has BUSY judged
+       before its own ENG_RST takes effect, so ADC_RST and START in it are
+       refused with WRITE_IGNORED. After an ENG_RST that drops BUSY the next
+       write lands more than 4 us later. Every capture therefore completes,
+       as the interface states (Requests that meet).
+     - The FFT read schedule of ``psum_buffer``, the drain of
+       ``search_ctrl`` and the refusals of ``reg_file``, read on the RTL.
+       The bench's lock run with ENG_RST one cycle after LOCK shows the
+       capture completing after ENG_RST has dropped BUSY (pass)
    * - V6
      - A host clear of LOCK and an ENG_RST write cannot land in one cycle,
        because each frame makes one access and two writes land more than

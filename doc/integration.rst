@@ -380,12 +380,13 @@ We bring the chip up in this order:
    they are stable. Hold spi_cs_n high.
 2. Release core_rst_n. CTRL resets to 0x0000_0005, so the ADC front end stays
    in its soft reset with VERIFY_EN set.
-3. Start the first SPI frame. The SPI logic frames nothing until spi_cs_n has
-   been high after the core reset, and the first frame that it accepts is the
-   first that starts after the release.
+3. Start the first SPI frame. The first frame accepted after a core reset is
+   the first whose first SCLK rising edge follows the release.
 4. Write ADC_CFG, which accepts writes only while ADC_RST is 1.
-5. Clear ADC_RST. The front end leaves reset on the second adc_clk edge after
-   that, and stores samples from then on.
+5. Clear ADC_RST. The front end leaves reset at the second adc_clk edge after
+   the clear and keeps pad values from the third (the fourth if the clear
+   meets an adc_clk edge), which is capture edge 0 of the specification
+   (Capture and decimation).
 6. Write IRQ_EN and the search registers, then set START.
 
 ADC_RST is accepted only while the engine is idle. A write that sets it while

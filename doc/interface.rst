@@ -173,6 +173,10 @@ Frame timing:
      - Minimum
    * - SCLK period
      - 100 ns
+   * - SCLK high
+     - 50 ns
+   * - SCLK low
+     - 50 ns
    * - ``spi_cs_n`` falling to the first SCLK rising edge (lead)
      - 50 ns
    * - Last SCLK falling edge to ``spi_cs_n`` rising (lag)
@@ -182,18 +186,19 @@ Frame timing:
 
 Frames may follow each other at these minimums. Each write is performed
 before the next frame can deliver its own, so back-to-back accesses take
-effect in order.
+effect in order. A write lands at the core_clk edge at which its register
+takes the new value, a few cycles after its 40th SCLK rising edge.
 
 An SPI frame is accepted only if ``core_rst_n`` was high at its first SCLK
-rising edge and stayed high until its last; a frame that a core reset
-interrupts performs no access, and the SPI side frames nothing until
-``spi_cs_n`` has been high again.
+rising edge and stayed high until its last. Every other frame performs no
+access.
 
 
 Registers
 ---------
 
-Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
+Unlisted addresses read 0 and ignore writes. Writes to unlisted addresses and
+to read-only registers do not set WRITE_IGNORED. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +334,27 @@ Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
    * - 0x31
      - GRID_DATA
      - RO
-     - 0
+     - Undefined until a search writes the grid
      - [15:0] cell of bin {bin[3:1], 0}, [31:16] cell of bin {bin[3:1], 1};
        each read advances GRID_PTR by one
 
-START is accepted only while the engine is idle and ENG_RST is 0. It clears
-SEARCH_DONE, LOCK, NO_LOCK and LOCK_TIME_VALID, and every result register
-(SEARCH_TS to LOCK_INFO and PEAK_COUNT to PEAK7) but LOCK_TIME, and sets BUSY
-until the search, and verification if enabled, have ended. LOCK_TS reads
-VERIFY_TS once a lock event has occurred since the last START (from revision
-2 also one that ENG_RST kept from setting LOCK), and 0 before that.
-LOCK_TIME keeps its value until the next capture. If VERIFY_EN is set and no
-peak was kept, no verification buffer is taken and VERIFY_TS stays 0.
+START is accepted only while BUSY and ENG_RST are 0. It clears SEARCH_DONE,
+LOCK, NO_LOCK and LOCK_TIME_VALID, and every result register (SEARCH_TS to
+LOCK_INFO and PEAK_COUNT to PEAK7) but LOCK_TIME, and sets BUSY. If the
+engine reads VERIFY_EN as 0, BUSY falls at the core_clk edge that sets
+SEARCH_DONE. Otherwise it falls when verification has ended, after LOCK or
+NO_LOCK is set. A request that lands at the edge where BUSY falls is still
+judged busy, so a START that lands with SEARCH_DONE is refused with
+WRITE_IGNORED. The same holds for search-register and ADC_RST writes and
+GRID_DATA reads.
+
+The lock event latches the lock results (LOCK_PHASE, LOCK_INFO) at one
+core_clk edge, one edge before LOCK rises, and LOCK_TS reads VERIFY_TS from
+that same edge. LOCK_TS therefore reads VERIFY_TS exactly when the lock
+results have been latched since the last START, whatever cycle ENG_RST lands
+in, and 0 otherwise. LOCK_TIME keeps its value until the next capture. If
+VERIFY_EN is set and no peak was kept, no verification buffer is taken and
+VERIFY_TS stays 0.
 
 Results keep their values until the next START or ``core_rst_n``; the
 engine soft reset leaves them. From revision 2 the engine soft reset clears
@@ -362,25 +376,27 @@ Requests that meet
      - Ignored for that bit (the rest of CTRL is written); WRITE_IGNORED is set
    * - Write to ADC_CFG while ADC_RST is 0
      - Ignored; WRITE_IGNORED is set
-   * - START while BUSY or while ENG_RST is 1
-     - Ignored; WRITE_IGNORED is set
+   * - START while BUSY, while ENG_RST is 1, or in the write that clears
+       ENG_RST
+     - START is ignored and the rest of CTRL is written; WRITE_IGNORED is set
    * - START and ENG_RST = 1 in one write
      - ENG_RST wins; START is ignored and WRITE_IGNORED is set
    * - Host clears a STATUS bit in the cycle its event sets it
      - The event wins; the bit stays set
    * - ENG_RST during a search or verification
-     - The engine stops; BUSY falls; no SEARCH_DONE, LOCK or NO_LOCK; a buffer
-       the engine had taken stays full and is the older buffer for the next
-       start, or is released by the idle rule
+     - The engine stops; BUSY falls; no SEARCH_DONE, LOCK or NO_LOCK is set
+       after the edge at which ENG_RST lands; a buffer the engine had taken
+       stays full and is the older buffer for the next start, or is released
+       by the idle rule
    * - Buffer release and the ADC completing the other buffer in one cycle
      - Order free: the toggles are independent and each is seen within three
        cycles of its destination clock
    * - Idle release and START in one cycle
      - The idle release happens first; the start takes the remaining full
        buffer
-   * - GRID_DATA read while BUSY
+   * - GRID_DATA read while BUSY or while ENG_RST is 1
      - Returns 0; GRID_PTR does not advance
-   * - Core reset during an SPI frame
+   * - Core reset from the first to the last SCLK rising edge of a frame
      - The frame performs no access
    * - Read frame cut short after its 8th rising edge
      - The read has been made (GRID_DATA advances GRID_PTR); MISO keeps the last data bit
@@ -388,8 +404,9 @@ Requests that meet
        runs from ``spi_cs_n`` to ``spi_miso``
    * - VERIFY_EN written while BUSY
      - Accepted (CTRL is not a search register); the engine reads VERIFY_EN
-       when the search ends, so a write before SEARCH_DONE decides whether
-       verification follows
+       one core_clk edge before SEARCH_DONE is set, so a write decides
+       whether verification follows only if it lands at least two edges
+       before SEARCH_DONE
    * - LOCK cleared by the host before LOCK_TIME is captured
      - The capture completes and LOCK_TIME_VALID is set
    * - ENG_RST written while LOCK is 1 (revision 2)
@@ -398,16 +415,16 @@ Requests that meet
        pending, and stays high while another enabled bit is set; every result
        register, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID included, keeps its
        value
-   * - ENG_RST written in the cycle that verification raises LOCK (revision 2)
+   * - ENG_RST landing at the edge of the lock event or at the next one, where
+       LOCK would rise (revision 2)
      - ENG_RST wins: LOCK stays 0, unlike a host clear in that cycle, and no
        LOCK_TIME capture starts, so LOCK_TIME and LOCK_TIME_VALID keep their
        values. The lock results are latched and LOCK_TS reads VERIFY_TS, as
        for any lock event
    * - ENG_RST during a LOCK_TIME capture (revision 2)
-     - The capture completes and LOCK_TIME_VALID is set, as after a host
-       clear; LOCK stays 0. A write that also sets ADC_RST cuts the capture
-       through the ADC soft reset, and a START clears LOCK_TIME_VALID, as in
-       revision 1
+     - LOCK stays 0. ADC_RST and START in that write are refused, as BUSY
+       is 1, so the capture completes and sets LOCK_TIME_VALID, as after a
+       host clear
    * - ENG_RST written back to 0 (revision 2)
      - LOCK stays 0 until the next verification raises it; the next host
        access, at the earliest the next frame, is served as usual

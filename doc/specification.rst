@@ -93,8 +93,11 @@ Capture and decimation
 
 The pad capture registers sample ``adc_valid``, ``adc_i`` and ``adc_q`` on
 every rising edge of adc_clk. ``adc_i`` and ``adc_q`` are two's complement.
-Capture edge 0 is the first adc_clk edge at which the ADC front end is out of
-reset, and the raw sample of edge e is the pad value sampled there.
+The front end's reset synchronizer releases it at the second adc_clk edge
+after CTRL.ADC_RST clears, so capture edge 0, the first edge whose pad value
+is kept, is the third adc_clk edge after the clear (the fourth if the clear
+meets an adc_clk edge). The raw sample of edge e is the pad value sampled
+there.
 
 The decimation ratio is R = 2\ :sup:`DECIM` (R = 1, 2, 4 or 8). Decimated
 period t covers the raw samples of edges tR to tR + R - 1, whatever
@@ -131,7 +134,8 @@ Snapshots, records and ownership
 The ADC fills the two buffers strictly in turn, 0, 1, 0, 1 and so on. Each
 buffer has a record: the timestamp (the sample counter of the snapshot's first
 sample) and the drop count (the valid samples dropped since the previous
-snapshot was completed, saturating at 65,535).
+snapshot was completed, saturating at 65,535). Samples discarded by a restart
+are not counted.
 
 While the front end writes a buffer, every valid decimated sample is stored.
 After the 4,096th sample it toggles the buffer's full toggle and moves to the
@@ -159,8 +163,11 @@ record as soon as the released buffer is refilled.
 
 Buffer use:
 
-- A search takes the older full buffer (the next one in fill order) and
-  releases it once its last pass has been replayed.
+- A search takes the older buffer (the next one in fill order), waiting for
+  it to become full if needed, and releases it once its last pass has been
+  replayed. It also waits while ADC_RST holds the front end: START is
+  accepted then, and the search proceeds once ADC_RST is cleared and a buffer
+  fills.
 - Verification takes the other buffer, which was filled after the search
   buffer, waiting for it to become full if needed. It releases it when
   verification ends.
@@ -242,7 +249,9 @@ A pass tests LANES consecutive half-chip phases. The 512 grid rows take
 P = ceil(512 / LANES) passes. In pass p, lane j tests row r = p x LANES + j,
 the half-chip code phase (CODE_BASE + r) mod 2L. A pass replays DWELL coherent
 intervals of 1,024 samples from sample 0 of the snapshot, so interval v covers
-samples 1024v to 1024v + 1023.
+samples 1024v to 1024v + 1023. When 2L is above 512, a search covers only 512
+of the 2L phases, CODE_BASE to CODE_BASE + 511 counted at the first sample of
+its snapshot, whose timestamp the host learns from SEARCH_TS only after START.
 
 When LANES does not divide 512, rows of 512 and above occur in the last pass.
 Those lanes are masked: their grid writes and flags are suppressed. Row
@@ -477,9 +486,11 @@ on the verification snapshot:
 - the candidate passes if the final cell of row LANES / 2 and bin k_c is at
   least VERIFY_THRESHOLD.
 
-The first candidate that passes sets LOCK and latches LOCK_PHASE = phi_v,
-LOCK_BIN = k_c, LOCK_MAG (the cell value), LOCK_CAND = c and LOCK_TS =
-TS_verify. Verification then stops and releases its buffer. If no candidate
+The first candidate that passes is the lock event. At the core_clk edge at
+which its cell leaves the grid pipeline, the lock results LOCK_PHASE = phi_v,
+LOCK_BIN = k_c, LOCK_MAG (the cell value) and LOCK_CAND = c are latched, and
+with them the flag that makes LOCK_TS read TS_verify. LOCK is set at the next
+edge. Verification then stops and releases its buffer. If no candidate
 passes, NO_LOCK is set. The grid rows 0 to LANES - 1 then hold the last
 verification pass.
 
@@ -492,31 +503,28 @@ its bit wins, so the bit stays set. ``status_irq`` is the OR of the event bits
 and their enables, and ``status_lock`` is the LOCK bit. Both are driven from
 registers.
 
-From revision 2 the engine soft reset clears LOCK. LOCK is 0 in every cycle
-in which CTRL.ENG_RST is 1: the edge that sets ENG_RST also clears LOCK, so
-``status_lock`` falls with it, and a lock event in any cycle that ends with
-ENG_RST at 1 (the cycle of the write included) leaves LOCK at 0. Here, unlike
-a host clear, the soft reset wins over the event. ``status_irq`` follows the
-cleared bit at the same edge: it falls if LOCK was the only enabled event
-pending, and stays high while another enabled bit is set. The soft reset
-clears nothing else: LOCK_PHASE, LOCK_INFO, LOCK_TS, LOCK_TIME and
-LOCK_TIME_VALID keep their values, and a LOCK_TIME capture in flight completes
-as it does after a host clear. Since LOCK does not rise, a lock event that
-ENG_RST overrides starts no LOCK_TIME capture (see Lock-time capture), so
-LOCK_TIME and LOCK_TIME_VALID keep their values; the lock results and the
-flag behind LOCK_TS, which the event itself latches, take the event's values
-as usual. Once ENG_RST is 0 again, LOCK stays 0 until a
+From revision 2 the engine soft reset clears LOCK. LOCK is 0 in every cycle in
+which CTRL.ENG_RST is 1: the edge that sets ENG_RST also clears LOCK, so
+``status_lock`` falls with it, and an ENG_RST that lands at the edge of a lock
+event or at the next one leaves LOCK at 0. Here, unlike a host clear, the soft
+reset wins over the event. ``status_irq`` follows the cleared bit at the same
+edge: it falls if LOCK was the only enabled event pending, and stays high
+while another enabled bit is set. The soft reset clears nothing else:
+LOCK_PHASE, LOCK_INFO, LOCK_TS, LOCK_TIME and LOCK_TIME_VALID keep their
+values, and a LOCK_TIME capture in flight completes as it does after a host
+clear. Since LOCK does not rise, a lock event that ENG_RST overrides starts no
+LOCK_TIME capture (see Lock-time capture), so LOCK_TIME and LOCK_TIME_VALID
+keep their values. The lock results and the flag behind LOCK_TS are latched at
+the event's own edge as usual. Once ENG_RST is 0 again, LOCK stays 0 until a
 verification raises it. The reason is the board: the modem reads
-``status_lock`` as the engine's present lock, and once the host has reset
-the engine a lock from the previous search is stale.
+``status_lock`` as the engine's present lock, and once the host has reset the
+engine a lock from the previous search is stale.
 
 The clear is a term of LOCK's next state, not a reset, so the test-mode mask
 of the soft resets does not apply to it: in scan_capture a 1 in ENG_RST clears
-LOCK too. A lock event that ENG_RST keeps from setting LOCK still makes
-LOCK_TS read VERIFY_TS. An ENG_RST that lands one edge
-after a lock leaves LOCK, ``status_lock`` and ``status_irq`` high for a single
-core_clk cycle; the modem takes such a lock from LOCK_TIME_VALID and the lock
-results.
+LOCK too. An ENG_RST that lands one edge after LOCK rises leaves LOCK,
+``status_lock`` and ``status_irq`` high for a single core_clk cycle. The
+modem takes such a lock from LOCK_TIME_VALID and the lock results.
 
 
 Pipeline rules
@@ -612,7 +620,7 @@ Resets
      - Search and verification sequencers and the whole engine datapath, and
        from revision 2 STATUS.LOCK, held at 0 while ENG_RST is 1. The rest of
        the register file, the result registers and the buffer handshake keep
-       their state.
+       their state. The grid contents are kept.
      - 80 ns (eight core_clk cycles, the gated clock's restart)
    * - SPI framing (``spi_cs_n`` high)
      - The bit counter and the shift register
@@ -628,7 +636,8 @@ port stores no sample while ADC_RST or ``core_rst_n`` holds the front end. The
 start command is ignored while ENG_RST is 1. An SPI frame is accepted only if
 ``core_rst_n`` was high at its first SCLK rising edge and stayed high to its
 last, so a frame that a core reset interrupts is lost as a whole, and the
-first frame accepted after a core reset is the first that starts after it.
+first frame accepted after a core reset is the first whose first SCLK rising
+edge follows the release.
 
 Crossings
 ~~~~~~~~~

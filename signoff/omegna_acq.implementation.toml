@@ -139,7 +139,7 @@ scheme = "other"
 from = ["core_rst_n"]
 to = ["u_spi_slave.*"]
 modes = ["func"]
-reason = "spi_sclk runs only inside a frame, and after a core reset the SPI logic frames nothing until spi_cs_n has been seen high, so the release never meets an edge"
+reason = "the release can meet an SCLK edge of a frame; at every such edge the next value of each spi_sclk flop that core_rst_n resets equals its reset value, except the frame-valid flag at the first rising edge, whose value no flop uses before the eighth rising edge, at least 700 ns later, so that frame is either accepted whole or performs no access"
 
 [[crossing]]
 scheme = "other"
