@@ -304,7 +304,7 @@ made yet, the last column says so, and the README lists it as open.
 Metal revision review
 ---------------------
 
-The metal revision of release 1.2 (specification, Metal revision) was
+The metal revision of release 1.2 (specification, Revisions) was
 reviewed once, before its RTL change and its ECO script were written, from the
 requirements, the specification, the change and the spare plan alone. The
 review asked about ENG_RST set and cleared around lock events and LOCK_TIME
@@ -389,8 +389,10 @@ so, and the README lists it as open.
        from LOCK_TIME_VALID and the lock results.
      - Bench lock run, ENG_RST one cycle after the lock: a one-cycle pulse
        on ``status_lock`` with ``status_irq`` held by SEARCH_DONE, and the
-       capture completing (pass). ENG_RST at each edge from three before to
-       three after was not run
+       capture completing (pass). ENG_RST landing two edges and one edge
+       before LOCK would rise and at that edge is run too, each with LOCK_TS
+       checked against the lock results (pass). Landings further from the
+       lock edge were not run
    * - V5
      - A LOCK_TIME capture takes up to about 25 core_clk cycles after LOCK
        rises (four adc_clk periods and the acknowledge). A CTRL write of 0x3

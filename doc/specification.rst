@@ -802,8 +802,8 @@ there, and the long wire is the chain end's, which is live in every mode.
 Spare cells
 -----------
 
-The base layout of release 1.2 carries spare cells, so that a logic fix after
-tape-out needs new metal and via masks only. They are added after global
+The layout carries spare cells, so that a logic fix after tape-out needs new
+metal and via masks only. They are added after global
 placement (the scan chains are stitched first, so no spare joins a chain) and
 kept through repair, the trees and routing.
 
@@ -873,47 +873,21 @@ cells on top (2.5% with them). The project's spread measurement reports the
 clusters, the cells by kind and the worst register-to-cluster distance on the
 placed base; the base's run record gives its figures.
 
-Metal revision
---------------
+Revisions
+---------
 
-Revision 2 changes two things in metal only, on the spares of the base:
+Revision 2 (release 1.2) was made in metal only, on the spares of the base
+of release 1.2: the engine soft reset clears LOCK (Status and interrupt), and
+the ID register reads revision 2, 0x0AC9_2002 at LANES = 32. Every cell kept
+its place and size, and the revision's run record gives the gates, the
+spares used and the timing of the changed paths.
 
-- the engine soft reset clears LOCK (Status and interrupt);
-- the ID register reads revision 2: 0x0AC9_2002 at LANES = 32.
-
-Every cell stays where the base has it, fill cells too, and no cell is added,
-removed, moved or resized. The clock tree, the pins and the layers that the
-change leaves alone are kept; TopMetal1 and TopMetal2 (the clock spine and
-power) and their vias are never touched. The changed logic and the spares it
-uses are found by query from register and net names, and only the nets whose
-pins change are routed again.
-
-The change in gates, on the base's netlist:
-
-- LOCK. The next state of STATUS.LOCK is its old next state AND NOT the value
-  that CTRL.ENG_RST takes at the same edge. CTRL sits behind the host-write
-  clock gate, but the D input of ENG_RST's flop holds its present value at
-  every edge but one that writes CTRL, where it takes write bit 1, so that
-  input is the value wanted whenever the core is out of reset. The old
-  next-state net has two loads, the D input of STATUS.LOCK and a gate of the
-  ``status_irq`` register's next state; both move to the gated net, so the
-  interrupt follows the cleared bit. The ECO stops if the net has any other
-  load. The lock-time request toggles where LOCK rises, but synthesis built
-  its toggle from the lock event rather than from this net, so its register
-  keeps its present value at an edge where ENG_RST's next value is 1 (a 2:1
-  mux on its D input). The lock results and the flag behind LOCK_TS are
-  latched by the lock event and do not change.
-- ID. The SPI block presents each accepted frame to the core as a request
-  (``host_req``, one core_clk cycle) with the frame's command held beside it
-  (``host_write`` and the 7-bit address ``host_addr``), and the read-data
-  register loads the read value at the edge that ends the request cycle. With
-  READ0 = ``host_req`` AND NOT ``host_write`` AND ``host_addr`` = 0, bit 0 of
-  the read-data register's next state is ANDed with NOT READ0 and bit 1 is
-  ORed with READ0, which turns revision 1 into revision 2 and changes no
-  other read.
-
-The spares used, their places and the timing of the changed paths at both
-corners are in the revision's run record.
+Release 1.3 lays the revision 2 RTL out anew, with two repairs in the
+register file and the verification sequencer: the flag behind LOCK_TS is
+latched with the lock results (Verification and lock), and BUSY falls at the
+edge that sets SEARCH_DONE (interface specification, Registers). The ID
+still reads revision 2. Its layout carries its own spare cells, placed as
+above.
 
 Power
 -----

@@ -1,5 +1,5 @@
 # METAL REVISION
-# Revision 2 on the base's routed database (specification, Metal revision):
+# Revision 2 on the base's routed database (specification, Revisions):
 # the engine soft reset clears LOCK, and the ID reads revision 2. Registers
 # and nets are found by name, each new gate takes the nearest free spare of
 # its kind (flow/spares.tcl), and only the nets whose pins change lose their

@@ -105,7 +105,7 @@ module reg_file #(
   localparam logic [6:0] ADDR_GRID_PTR    = 7'h30;
   localparam logic [6:0] ADDR_GRID_DATA   = 7'h31;
 
-  // Revision 2: the engine soft reset clears LOCK (specification, Metal revision).
+  // Revision 2: the engine soft reset clears LOCK (specification, Revisions).
   localparam logic [31:0] ID_VALUE = {16'h0AC9, 8'(LANES), 8'h02};
 
   // ENGINE BUSY

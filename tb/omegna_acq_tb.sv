@@ -386,6 +386,15 @@ module omegna_acq_tb;
     reg_write(addr, data);
   endtask
 
+  // Starts a read frame so that its 8th rising edge, after which the register is fetched, falls at fetch_time.
+  task automatic reg_read_at(input realtime fetch_time, input logic [6:0] addr, output logic [31:0] data);
+    realtime frame_time = fetch_time - SPI_LEAD - 14 * SPI_HALF;
+    if (frame_time < spi_cs_rise_time + SPI_CS_HIGH || frame_time < $realtime)
+      abort_run($sformatf("read at %0t cannot be placed", fetch_time));
+    #(frame_time - $realtime);
+    reg_read(addr, data);
+  endtask
+
   task automatic expect_reg(string what, logic [6:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
     logic [31:0] value;
     reg_read(addr, value);
@@ -950,10 +959,10 @@ module omegna_acq_tb;
   endtask
 
   // ENGINE SOFT RESET AGAINST LOCK
-  // The lock case runs three more times with the stream and clock phases of the first run, so the lock event falls in
+  // The lock case runs five more times with the stream and clock phases of the first run, so the lock event falls in
   // the same cycle after START. A CTRL write whose last SCLK edge is placed a whole number of core_clk periods after
   // the START frame takes effect write_latency edges later, which places ENG_RST against the event to the cycle.
-  // The first two reruns start 1,000 samples later than the first run, before the verification snapshot is complete,
+  // The first four reruns start 1,000 samples later than the first run, before the verification snapshot is complete,
   // so that a capture there gives a LOCK_TIME other than the one held from before.
   logic [31:0] kept_values [0:127];
 
@@ -985,6 +994,19 @@ module omegna_acq_tb;
     summary(wrong == 0, $sformatf("%s every result and configuration register kept", when));
   endtask
 
+  // LOCK_TS reads VERIFY_TS while lock results are latched and 0 while none are. The lock case's VERIFY_THRESHOLD is
+  // 5000, so latched results never leave LOCK_INFO at 0.
+  task automatic check_lock_ts_rule(string when);
+    logic [31:0] lock_info;
+    logic [31:0] lock_ts;
+    logic [31:0] verify_ts;
+    reg_read(ADDR_LOCK_INFO, lock_info);
+    reg_read(ADDR_LOCK_TS, lock_ts);
+    reg_read(ADDR_VERIFY_TS, verify_ts);
+    if (lock_info != 0) check({when, " LOCK_TS with the lock results latched, VERIFY_TS"}, lock_ts, verify_ts);
+    else check({when, " LOCK_TS with no lock results"}, lock_ts, 0);
+  endtask
+
   task automatic lock_rerun(logic [31:0] irq_enable, int delay_edges);
     case_configure();
     reg_write(ADDR_IRQ_EN, irq_enable);
@@ -1004,11 +1026,46 @@ module omegna_acq_tb;
     logic [31:0] held_time;
     int rises;
 
+    reg_read(ADDR_LOCK_TIME, held_time);
+
+    // ENG_RST AHEAD OF THE LOCK EVENT
+    // Verification decides the lock one edge before status_lock rises, and that edge latches the lock results. An
+    // ENG_RST that lands there keeps LOCK at 0 but leaves the results latched, so LOCK_TS must read VERIFY_TS. One
+    // edge earlier the engine stops before the decision, and nothing is latched.
+    for (int ahead = 2; ahead >= 1; ahead--) begin
+      bit latched = (ahead == 1);
+      string when;
+      if (latched) begin
+        when = "event edge:";
+        $display("ENG_RST written to land at the lock event, one edge before LOCK would rise");
+      end else begin
+        when = "edge before the event:";
+        $display("ENG_RST written to land one edge before the lock event");
+      end
+      lock_rerun(LOCK, 1000);
+      rises = lock_rises;
+      reg_write_at(start_time + real'(lock_cycles - ahead - write_latency) * core_period, ADDR_CTRL, ctrl | CTRL_ENG_RST);
+      #(20 * core_period);
+      check({when, " status_lock rising edges"}, lock_rises - rises, 0);
+      reg_read(ADDR_STATUS, status);
+      check({when, " STATUS with ENG_RST at 1"}, status & (EVENTS | BUSY | VERIFYING | LOCK_TIME_VALID), SEARCH_DONE);
+      expect_reg({when, " CTRL"}, ADDR_CTRL, ctrl | CTRL_ENG_RST);
+      expect_reg({when, " LOCK_TIME held"}, ADDR_LOCK_TIME, held_time);
+      expect_reg({when, " VERIFY_TS"}, ADDR_VERIFY_TS, lock_ts);
+      expect_reg({when, " LOCK_PHASE"}, ADDR_LOCK_PHASE, latched ? lock_phase : 0);
+      expect_reg({when, " LOCK_INFO"}, ADDR_LOCK_INFO, latched ? lock_info : 0);
+      expect_reg({when, " LOCK_TS"}, ADDR_LOCK_TS, latched ? lock_ts : 0);
+      check_lock_ts_rule(when);
+      reg_write(ADDR_CTRL, ctrl);
+      expect_reg({when, " STATUS after ENG_RST falls"}, ADDR_STATUS, SEARCH_DONE, EVENTS | BUSY | LOCK_TIME_VALID);
+      check_lock_ts_rule({when, " after ENG_RST falls:"});
+      check({when, " status_lock rising edges after ENG_RST falls"}, lock_rises - rises, 0);
+    end
+
     // ENG_RST IN THE CYCLE OF THE LOCK EVENT
     // ENG_RST keeps the event from raising LOCK, so no capture starts. The lock results and LOCK_TS still take the
     // event's values.
     $display("ENG_RST written in the cycle that verification raises LOCK");
-    reg_read(ADDR_LOCK_TIME, held_time);
     lock_rerun(LOCK, 1000);
     rises = lock_rises;
     reg_write_at(start_time + real'(lock_cycles - write_latency) * core_period, ADDR_CTRL, ctrl | CTRL_ENG_RST);
@@ -1023,6 +1080,7 @@ module omegna_acq_tb;
     expect_reg("event cycle: LOCK_PHASE latched", ADDR_LOCK_PHASE, lock_phase);
     expect_reg("event cycle: LOCK_INFO latched", ADDR_LOCK_INFO, lock_info);
     expect_reg("event cycle: LOCK_TS latched", ADDR_LOCK_TS, lock_ts);
+    check_lock_ts_rule("event cycle:");
     reg_write(ADDR_CTRL, ctrl);
     expect_reg("event cycle: STATUS after ENG_RST falls", ADDR_STATUS, SEARCH_DONE, EVENTS | BUSY | LOCK_TIME_VALID);
     check("event cycle: status_lock after ENG_RST falls", status_lock, 0);
@@ -1051,6 +1109,7 @@ module omegna_acq_tb;
     expect_reg("capture: LOCK_PHASE kept", ADDR_LOCK_PHASE, lock_phase);
     expect_reg("capture: LOCK_INFO kept", ADDR_LOCK_INFO, lock_info);
     expect_reg("capture: LOCK_TS kept", ADDR_LOCK_TS, lock_ts);
+    check_lock_ts_rule("capture:");
 
     // FIRST ACCESS AFTER ENG_RST FALLS
     rises = lock_rises;
@@ -1115,6 +1174,8 @@ module omegna_acq_tb;
     longint write_latency;
     int ended_set;
     int ended_clear;
+    int reads_busy;
+    int reads_done;
 
     read_lanes();
 
@@ -1304,9 +1365,65 @@ module omegna_acq_tb;
     check_true("clear sweep straddles the event", ended_set > 0 && ended_clear > 0,
                $sformatf(": %0d ended set, %0d cleared", ended_set, ended_clear));
 
+    // STATUS READ AS A SEARCH ENDS
+    // Reads are placed one core_clk period apart from search to search, so that together they sample every edge
+    // around the end of the search. With VERIFY_EN at 0, BUSY must not read 0 before SEARCH_DONE reads 1.
+    reads_busy = 0;
+    reads_done = 0;
+    for (int k = -8; k <= 0; k++) begin
+      search_w1c_start();
+      reg_read_at(start_time + real'(search_cycles + k) * core_period, ADDR_STATUS, status);
+      if (status & BUSY) reads_busy++;
+      if (status & SEARCH_DONE) reads_done++;
+      check_true($sformatf("STATUS read placed %0d cycles from status_irq rising: BUSY or SEARCH_DONE", k),
+                 busy_or_done(status), $sformatf(" (STATUS 0x%08h)", status));
+      wait_idle("the search", 100);
+      reg_write(ADDR_STATUS, SEARCH_DONE);
+    end
+    check_true("STATUS reads straddle the end of the search", reads_busy > 0 && reads_done > 0,
+               $sformatf(": %0d busy, %0d done", reads_busy, reads_done));
+
+    // START AS A SEARCH ENDS
+    // A START placed like the clears above lands at offset j from the edge that sets SEARCH_DONE. BUSY falls at that
+    // edge, and a START landing there is still judged busy, so it is refused like the one before it. The START after
+    // it is accepted and keeps SEARCH_DONE clear until its own search has ended, which may wait for the other buffer
+    // to fill. DROP is masked, since the stream keeps running while both buffers are full.
+    reg_write(ADDR_IRQ_EN, SEARCH_DONE | WRITE_IGNORED);
+    for (int j = -1; j <= 1; j++) begin
+      string when = $sformatf("START at offset %0d:", j);
+      logic [31:0] view = (EVENTS & ~DROP) | BUSY;
+      longint fill_cycles = longint'(SNAPSHOT * 2 * ADC_HALF / core_period);
+      longint accept_cycle;
+      bit accepted;
+      int reads = 0;
+      search_w1c_start();
+      reg_write_at(start_time + (real'(search_cycles - write_latency) + real'(j)) * core_period, ADDR_CTRL, CTRL_START);
+      accept_cycle = spi_last_edge_cycle;
+      #(20 * core_period);
+      reg_read(ADDR_STATUS, status);
+      accepted = (status & BUSY) != 0;
+      if (accepted) $display("  START at offset %0d accepted, STATUS 0x%08h", j, status);
+      else $display("  START at offset %0d refused, STATUS 0x%08h", j, status);
+      if (j <= 0) check({when, " refused, STATUS"}, status & view, SEARCH_DONE | WRITE_IGNORED);
+      else check({when, " accepted, STATUS"}, status & view, BUSY);
+      check({when, " status_irq"}, status_irq, j <= 0);
+
+      wrong = busy_or_done(status) ? 0 : 1;
+      while ((status & BUSY) && reads < 100) begin
+        reg_read(ADDR_STATUS, status);
+        reads++;
+        if (!busy_or_done(status)) wrong++;
+      end
+      check_true({when, " SEARCH_DONE clear while BUSY, set once BUSY falls"}, wrong == 0 && !(status & BUSY),
+                 $sformatf(" (%0d of %0d reads wrong, last STATUS 0x%08h)", wrong, reads + 1, status));
+      if (accepted) check_range({when, " status_irq rises after a whole search, cycles"}, irq_rise_cycle - accept_cycle,
+                                search_cycles, search_cycles + fill_cycles);
+      reg_write(ADDR_STATUS, EVENTS);
+    end
+
     // VERIFY_EN WRITTEN WHILE BUSY
-    // The engine reads VERIFY_EN when the search ends. No cell reaches THRESHOLD, so NO_LOCK follows at once and no
-    // verification buffer is taken.
+    // The engine reads VERIFY_EN one edge before SEARCH_DONE is set, long after this write. No cell reaches THRESHOLD,
+    // so NO_LOCK follows at once and no verification buffer is taken.
     reg_write(ADDR_IRQ_EN, NO_LOCK);
     search_w1c_start();
     reg_write(ADDR_CTRL, CTRL_VERIFY_EN);
@@ -1355,6 +1472,11 @@ module omegna_acq_tb;
   // The next 50 ns boundary at or after a time.
   function automatic realtime grid_time(realtime at);
     return $ceil(at / 50.0) * 50.0;
+  endfunction
+
+  // With VERIFY_EN at 0 the engine is busy exactly until SEARCH_DONE is set.
+  function automatic bit busy_or_done(logic [31:0] status);
+    return (status & (BUSY | SEARCH_DONE)) == BUSY || (status & (BUSY | SEARCH_DONE)) == SEARCH_DONE;
   endfunction
 
   // Waits for a full buffer, then starts a search whose last SCLK edge falls on the 50 ns grid.
