@@ -416,7 +416,9 @@ set held [lsort -real [lmap pin [concat $engine_pins $ungated_pins] {pin_arrival
 set gate_centre [expr {([lindex $held 0] + [lindex $held end]) / 2.0}]
 puts $report [format "flops outside the bank gates: %.3f to %.3f ns, middle %.3f ns" \
   [lindex $held 0] [lindex $held end] $gate_centre]
-set engine_net [[$engine_gate findITerm GCLK] getNet]
+# The engine gate's own output feeds only its driver (flow/clock_detach.tcl),
+# so branches tap the driver's tree.
+set engine_net [[[$block findInst clkroot_engine] findITerm X] getNet]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne [[$engine_gate getMaster] getName] || $inst eq $engine_gate
       || [string match clkgate_* [$inst getName]]} {

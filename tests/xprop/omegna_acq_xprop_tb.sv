@@ -117,7 +117,7 @@ module omegna_acq_xprop_tb;
     `CONTROL(dut.u_reg_file.lock_ack_seen)
     `CONTROL(dut.u_reg_file.lock_ack_done)
     `CONTROL(dut.u_reg_file.lock_time_valid)
-    `CONTROL(dut.u_reg_file.locked)
+    `CONTROL(dut.u_verify_seq.lock_latched)
     `CONTROL(dut.grid_rd_pending)
     `CONTROL(dut.grid_rd_req)
     `CONTROL(dut.lock_req)
