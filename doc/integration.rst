@@ -7,26 +7,24 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-These notes are for releases 1.1 and 1.2. Figures marked release 1.1 come
-from the clean-checkout run of commit eca352f, recorded in the run record
-Release 1.1: power recovery, clean-checkout run. Its sign-off verdict is SIGNOFF
+These notes are for releases 1.2 and 1.3. Figures marked release 1.3 come
+from the clean-checkout build of commit 1332641, recorded in the run record
+Release 1.3: new layout of the repaired RTL. Its sign-off verdict is SIGNOFF
 OPEN: every check passed except the top-layer check, which counts the
 TopMetal2 bond pads of the signal ports as wires and is held open as a fault
-of the sign-off tool. The chip is therefore not signed off, since only
-SIGNOFF PASS counts. Release 1.0's figures, where the power table gives
-them, come from run record Power over the search, release 1.0 layout.
+of the sign-off tool. The chip is therefore not signed off, since only SIGNOFF
+PASS counts. The pad list and the SRAM clock table in this folder come from
+that build.
 
-Release 1.2 is revision 2 of the same die, changed in metal on spare cells:
-the engine soft reset clears LOCK, and the ID reads revision 2 (Status
-outputs and Reset below). Pinout, supplies, clocks, board timing and scan
-are unchanged. Its clean-checkout build (run record Release 1.2: metal
-revision from a clean checkout) holds every release 1.1 figure within a few
-picoseconds and draws 34.26 mW over the search and 2.50 mW idle. Its
-sign-off verdict is SIGNOFF OPEN on two faults of the sign-off tool: the
-top-layer check above, and the extraction of one spare tie net, which
-sign-off LVS finds whole. It is not signed off either. The pad list and the
-SRAM clock table in this folder come from that build.
-
+Release 1.3 is a new layout of the same die, pinout and pad ring, with the RTL
+of release 1.2 and two repairs in the register file (Status outputs below).
+Supplies, clocks, board timing and scan are unchanged. Release 1.2 was
+revision 2 of a base laid out with spare cells, changed in metal: the
+engine soft reset clears LOCK, and the ID reads revision 2, as it also does
+on release 1.3. Figures of releases 1.2, 1.1 and 1.0 come from their own run
+records (Release 1.2: metal revision from a clean checkout; Release 1.1:
+power recovery, clean-checkout run; Power over the search, release 1.0
+layout).
 
 Supplies
 --------
@@ -211,32 +209,32 @@ and SRAM clock pin:
    :header-rows: 1
 
    * - Figure
-     - Slow, release 1.1
-     - Fast, release 1.1
+     - Slow, release 1.3
+     - Fast, release 1.3
      - Slow, release 1.2
      - Fast, release 1.2
      - Limit
    * - Insertion, func
-     - 3.257 ns
-     - 1.346 ns
+     - 3.219 ns
+     - 1.354 ns
      - 3.244 ns
      - 1.340 ns
      - 3.5 ns
    * - Insertion, scan modes
-     - 3.257 ns
-     - 1.409 ns
+     - 3.307 ns
+     - 1.453 ns
      - 3.300 ns
      - 1.453 ns
      - 3.5 ns
    * - Skew, func
-     - 0.349 ns
-     - 0.134 ns
+     - 0.384 ns
+     - 0.176 ns
      - 0.349 ns
      - 0.154 ns
      - 0.6 ns
    * - Skew, scan modes
-     - 0.377 ns
-     - 0.198 ns
+     - 0.471 ns
+     - 0.275 ns
      - 0.405 ns
      - 0.267 ns
      - 0.6 ns
@@ -335,11 +333,19 @@ the 20 ns output bound does not promise to show at the board; the lock is then
 still recorded in LOCK_TIME_VALID, LOCK_TS and the lock results.
 
 Host software tells the revisions apart by the ID register's low byte (1 for
-releases 1.0 and 1.1, 2 for release 1.2). On revision 1 the host clears a
+releases 1.0 and 1.1, 2 for releases 1.2 and 1.3). On revision 1 the host clears a
 stale LOCK itself, by writing 1 to STATUS bit 1 after it sets ENG_RST. On
 revision 2 that write is harmless and can stay in the driver. A lock event
 that ENG_RST overrides in the same cycle leaves LOCK at 0 and starts no
 LOCK_TIME capture, so LOCK_TIME and LOCK_TIME_VALID keep their values.
+
+Release 1.3 mends two races of release 1.2, which reads the same ID. On
+release 1.2 a START that lands at the core_clk edge that sets SEARCH_DONE is
+accepted but leaves SEARCH_DONE set through the new search, and an ENG_RST
+that lands at the lock decision, one edge before LOCK would rise, leaves the
+lock results latched with LOCK_TS reading 0. A driver that writes START only
+after it has read BUSY at 0, and that takes an overridden lock from LOCK_INFO
+rather than from LOCK_TS, behaves the same on both releases.
 
 
 Reset
@@ -399,7 +405,8 @@ Scan test
 
 Four chains cover every flop of the three domains. They were stitched after
 placement, with a lockup latch wherever a chain passes between clock branches.
-The counts below are those of the chain report of the release 1.1 layout.
+The counts below are those of the chain reports of the release 1.1 and 1.3
+layouts, which agree.
 Every clock gate passes the clock while test_mode is high, so every flop is
 clocked in shift and capture.
 
@@ -524,9 +531,10 @@ the 16 core supply pads as the only sources.
    :header-rows: 1
 
    * - Figure
-     - Search (busy), release 1.1
-     - Idle, release 1.1
+     - Search (busy), release 1.3
+     - Idle, release 1.3
      - Search / idle, release 1.2
+     - Search / idle, release 1.1
      - Search / idle, release 1.0
      - Limit
    * - Window of the workload run
@@ -534,30 +542,34 @@ the 16 core supply pads as the only sources.
      - 315 to 323,525 ns
      - the same windows
      - the same windows
+     - the same windows
      -
    * - Core power
-     - 34.21 mW
-     - 2.48 mW
+     - 34.48 mW
+     - 2.64 mW
      - 34.26 / 2.50 mW
+     - 34.21 / 2.48 mW
      - 51.85 / 5.90 mW
      -
    * - Supply current at 1.2 V
-     - 28.5 mA
-     - 2.1 mA
+     - 28.7 mA
+     - 2.2 mA
      - 28.6 / 2.1 mA
+     - 28.5 / 2.1 mA
      - 43.2 / 4.9 mA
      -
    * - Static IR drop, worse rail
-     - 3.34 mV (0.28%)
-     - 1.02 mV (0.09%)
+     - 3.61 mV (0.30%)
+     - 1.18 mV (0.10%)
      - 3.30 mV (0.28%) / 1.24 mV (0.10%)
+     - 3.34 mV (0.28%) / 1.02 mV (0.09%)
      - 4.69 mV (0.39%) / 1.69 mV (0.14%)
      - 36 mV (3%)
 
 The supplies and the board's decoupling should be sized for the busy current.
 The engine clock gate opens at the accepted START and closes once the search
 is done (specification, Clock gating), so the load steps between the idle and
-busy currents, about 26 mA in release 1.1; no run has measured the current's
+busy currents, about 26 mA in releases 1.1 to 1.3; no run has measured the current's
 transient at those steps. Averaged over the whole workload
 run of release 1.0, which is mostly SPI traffic with the engine idle, the
 power was 7.76 mW, the figure that release 1.0 first gave; that average was
@@ -612,17 +624,16 @@ What sign-off did not run
   and density decks, fill on the whole die, with no marker counted. They have
   not been run on the release 1.1 layout. On the release 1.2 layout they
   passed in the same way (run record Release 1.2: metal revision from a
-  clean checkout).
+  clean checkout). They have not yet been run on the release 1.3 layout.
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
   routed signal rises above Metal5.
-- From release 1.2, the parasitics check. It stands as a tool row too: the
-  extractor leaves one Metal2 segment out of the spare tie net
-  spare_037_lo_0, which ties eight unused spare inputs low, and reads the net
-  as two parts. Sign-off LVS finds the net whole, and the project's wire
-  check confirms the geometry of every spare tie net.
+- On release 1.2, the parasitics check. It stood as a tool row: the
+  extractor left one Metal2 segment out of the spare tie net spare_037_lo_0
+  and read the net as two parts, where sign-off LVS found it whole. On the
+  release 1.3 layout the check passes.
 
 The electrical items that run 07 left open at the psum SRAM pins (slew and
-capacitance at the slow corner) are met in release 1.1, in every mode at
-both corners (28 of 28 items).
+capacitance at the slow corner) are met in releases 1.1 to 1.3, in every
+mode at both corners (28 of 28 items).
