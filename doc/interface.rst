@@ -212,7 +212,7 @@ to read-only registers do not set WRITE_IGNORED. Fields not listed read 0.
      - ID
      - RO
      - 0x0AC9_LL02
-     - [31:16] 0x0AC9, [15:8] LANES, [7:0] revision 2 (release 1.2; 1 in
+     - [31:16] 0x0AC9, [15:8] LANES, [7:0] revision 2 (releases 1.2 and 1.3; 1 in
        releases 1.0 and 1.1)
    * - 0x01
      - CTRL

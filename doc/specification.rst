@@ -867,11 +867,11 @@ and then drops any site that others make redundant. The 25 um between the
 cover radius and the limit leave room for the cluster's own extent (its cells
 lie in rows about 16 um wide) and the detailed placer's moves.
 
-Count. On the placement of release 1.1 this gave 68 clusters for 4,708
-registers: 612 spares, 1.9% of the 32,316 standard cells, with 204 tie
-cells on top (2.5% with them). The project's spread measurement reports the
+Count. On the placement of release 1.3 this gives 66 clusters for 4,708
+registers: 594 spares, 1.74% of the 34,202 standard cells, with 198 tie
+cells on top (2.32% with them). The project's spread measurement reports the
 clusters, the cells by kind and the worst register-to-cluster distance on the
-placed base; the base's run record gives its figures.
+placed layout; the release's run record gives its figures.
 
 Revisions
 ---------
