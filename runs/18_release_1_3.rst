@@ -176,6 +176,26 @@ release build: power 5 of 5 and ir 2 of 2 items passed (SIGNOFF PARTIAL, as
 any ``--only`` run). 2.64 mW (2.2 mA at 1.2 V), IR drop 0.098% (1.18 mV),
 against 2.50 mW on release 1.2.
 
+Release run
+-----------
+
+``signoff run signoff/omegna_acq.toml -j 8 --release`` on the release build,
+from 13:54 to 14:14 (20 minutes on 8 threads), with runs/signoff.csv as the
+record run had written it (committed unchanged)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  routing      5 of 6 items passed, 659 s
+            fail top_layer: 36 nets above TopMetal1: adc_clk on TopMetal2 at 105.000 2209.000 um, ... [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 1144 s
+    PASS  mutants      2 of 2 items passed, 1172 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL omegna_acq (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+A release run allows nothing open, so the top-layer tool row fails it, and it
+is its only failing item. As for the earlier releases, the release is made
+with that row listed and is not signed off.
+
 Hand-off
 --------
 

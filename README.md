@@ -34,7 +34,7 @@ run can be SIGNOFF PASS while it stands.
 - **Release 1.3**, run 18, figures from the clean-checkout build of commit
   1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
-  then `make handoff` and the idle window on that build.
+  then `make handoff`, the idle window and the `--release` run on that build.
   The commits after 1332641 add records, documents and the README and change
   no input of the flow or of sign-off.
 - **Release 1.2**, commit 4f3bf06, tag v1.2 (run 17): revision 2 made in
@@ -70,7 +70,7 @@ run can be SIGNOFF PASS while it stands.
 | Bench, coverage, mutants | pass, 90%, bars | 12 runs; 99.3% lines, 98.3% branches; mutants 100%, control 95% | 12 runs with the repair tests; 99.3% lines, 98.5% branches; 100%, 95% | sign-off |
 | Four-state run, scan chains | no unknown control output; four chains flush | pass; flush | pass; flush | own scripts |
 | Hand-off SDCs | read by a plain timer with the hand-off's files only | stop at line 1 | pass in every mode | own script |
-| Release run (`--release`) | nothing open | fails only on two tool rows | not yet run | sign-off |
+| Release run (`--release`) | nothing open | fails only on two tool rows | fails only on the top-layer tool row; record 20 of 20 | sign-off |
 
 Setup margin at slow fell from 1.415 to 0.229 ns against release 1.2: the
 worst paths, from the grid's final value into the peak table, run through
@@ -87,8 +87,9 @@ Closed:
   STATUS and writes START across the end of a search); the hand-off SDCs
   without the sign-off helper, checked in a plain sta session by
   `make handoff` and in CI on broken copies; a new layout, SIGNOFF OPEN on
-  the top-layer tool row alone, every own script passing, hand-off and idle
-  window.
+  the top-layer tool row alone, every own script passing, hand-off, idle
+  window, and the `--release` run, which fails on that row alone (29 checks
+  passed, lock, goals and record among them).
 - The engine clock gate's driver: the first layout of this RTL missed
   insertion (3.865 ns) and skew (0.788 ns) at slow behind an engine gate that
   drove 154 fF itself; a buf_16 after the gate mends it (run 18).
