@@ -35,8 +35,9 @@ run can be SIGNOFF PASS while it stands.
   1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
   then `make handoff`, the idle window and the `--release` run on that build.
-  The commits after 1332641 add records, documents and the README and change
-  no input of the flow or of sign-off.
+  The commits after 1332641 change no input of the flow. Of sign-off's inputs
+  they change the documents, runs/signoff.csv (as the record run wrote it)
+  and the reason text of the top-layer tool row.
 - **Release 1.2**, commit 4f3bf06, tag v1.2 (run 17): revision 2 made in
   metal on the spares of a base. Its metal ECO stage (flow/eco_metal.tcl,
   scripts/eco_paths.tcl, scripts/gds_layer_diff.py with
