@@ -67,16 +67,18 @@ run can be SIGNOFF PASS while it stands.
 | LVS, DRC | clean | clean; extra rules pass (863 rules) | clean; extra rules not yet run | sign-off |
 | Cells | about 30,000 | 34,666 at synthesis | 34,528 at synthesis | sign-off |
 | Cell area | | 572,614 um2 | 576,239 um2 | sign-off |
-| Search cost: core_clk cycles from the last SCLK edge of the START write to status_irq rising on SEARCH_DONE, times LANES / 2^21, at DWELL 4 | at most 1.10 | 1.02 (66,954 cycles) | 1.02 (66,954 cycles) | sign-off bench |
+| Search cost: core_clk cycles from the 40th (last) SCLK rising edge of the START write to status_irq rising on SEARCH_DONE, times LANES / 2^21, at DWELL 4 | at most 1.10 | 1.02 (66,954 cycles) | 1.02 (66,954 cycles) | sign-off bench |
 | Bench, coverage, mutants | pass, 90%, bars | 12 runs; 99.3% lines, 98.3% branches; mutants 100%, control 95% | 12 runs with the repair tests; 99.3% lines, 98.5% branches; 100%, 95% | sign-off |
 | Four-state run, scan chains | no unknown control output; four chains flush | pass; flush | pass; flush | own scripts |
 | Hand-off SDCs | read by a plain timer with the hand-off's files only | stop at line 1 | pass in every mode | own script |
 | Release run (`--release`) | nothing open | fails only on two tool rows | fails only on the top-layer tool row; record 20 of 20 | sign-off |
 
-Setup margin at slow fell from 1.415 to 0.229 ns against release 1.2: the
-worst paths, from the grid's final value into the peak table, run through
-chains of the smallest fanout buffers, which the flow's repair leaves once a
-path meets its 0.05 ns margin (run 18).
+Setup margin at slow fell from 1.415 to 0.229 ns against release 1.2, with
+every path meeting the period with its OCV and uncertainty. The worst func
+path (+0.253 ns), from the grid's final value into the peak table, runs
+through chains of the smallest fanout buffers, which the flow's repair leaves
+once a path meets its 0.05 ns margin; the worst scan_capture path (+0.229 ns)
+is in the SPI slave, clocked through the test clock mux (run 18).
 
 ## Status
 
@@ -151,8 +153,16 @@ Open:
   register-file proof, not by a chip-level run.
 - The sign-off mutant that inverts psum_buffer's read_last survives the bench
   and is proved unobservable (design review M1); it is listed, not killed.
-- The kit's extra DRC rules have not yet been run on the release 1.3 layout,
-  nor on the release 1.1 layout.
+- The kit's extra DRC rules have no result yet on the release 1.3 layout
+  (a run takes about four and a half hours), and were not run on the
+  release 1.1 layout.
+- The bench checks the two repairs at LANES = 32 only. Their failures on the
+  release 1.2 RTL and passes on this RTL were also seen at LANES = 24, with a
+  24-lane top and lock case that are not in the tree.
+- The engine gate's driver in flow/clock_detach.tcl repeats the shape of the
+  trunk repeater in flow/clock_cells.tcl (the duplicates tool). Sharing one
+  procedure through flow/setup.tcl would change a floorplan input of the
+  released layout, so it was left.
 
 ## Hand-off
 
