@@ -133,9 +133,9 @@ Closed:
   and pins, pad list, spare spread, wire connectivity, exception report,
   four-state run, scan shift simulation, power windows, power table, gating
   comparison and the hand-off SDC check.
-- CI: `make test` runs in three parallel sides; a dry run of commit 1332641
-  from a clean clone with an empty HOME (.ci/run) passed in 19 minutes on
-  this machine.
+- CI: `make test` runs in three parallel sides; dry runs from clean clones
+  with an empty HOME (.ci/run) passed for commit 1332641 (19 minutes) and
+  commit 3c1cedd (20 minutes) on this machine.
 
 Open:
 
