@@ -55,18 +55,7 @@ place_near u_clock_ctrl.u_engine_gate.u_cell [expr {([$core xMin] + [$core xMax]
 # starts at the centre and the router gives the spine and the leg the clock
 # layers (flow/fastroute.tcl). Insertion counts from the pad through all three.
 proc add_trunk_repeater {name input_net} {
-  set block [ord::get_db_block]
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output_net
-    }
-  }
-  [$repeater findITerm A] connect $input_net
-  [$repeater findITerm X] connect $output_net
+  set repeater [insert_driver $::trunk_master $name $input_net]
   $input_net setDoNotTouch 1
   return $repeater
 }

@@ -64,21 +64,10 @@ foreach inst [$block getInsts] {
 # 154 fF with a 1 ns slew in the first routed layout of release 1.3, which made
 # the engine side 0.5 ns late and the core_clk skew 0.79 ns at slow. A buffer
 # beside the gate drives them instead, and the tree is built from its output.
-set engine_clk [[$engine_gate findITerm GCLK] getNet]
-set engine_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkroot_engine]
+set engine_driver [insert_driver sg13g2_buf_16 clkroot_engine [[$engine_gate findITerm GCLK] getNet]]
 lassign [[$engine_gate findITerm GCLK] getAvgXY] found x y
 $engine_driver setLocation $x $y
 $engine_driver setPlacementStatus PLACED
-set engine_root [odb::dbNet_create $block clkroot_engine_net]
-$engine_root setSigType CLOCK
-foreach iterm [$engine_clk getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $engine_root
-  }
-}
-[$engine_driver findITerm A] connect $engine_clk
-[$engine_driver findITerm X] connect $engine_root
 
 # The test inputs of the clock muxes sit at their pads, far from the tree
 # below the trunk, so their branches may also tap the trunk itself: the search

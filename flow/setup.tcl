@@ -74,6 +74,23 @@ set spare_cluster_kinds {
   dff   sg13g2_dfrbpq_1 1
 }
 
+# A clock buffer that takes over every load of a net, driven by that net.
+proc insert_driver {master name input_net} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+  }
+  [$driver findITerm A] connect $input_net
+  [$driver findITerm X] connect $output_net
+  return $driver
+}
+
 proc trunk_spine_x {} {
   return [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + $::trunk_spine_inset}]
 }
