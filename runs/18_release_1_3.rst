@@ -216,6 +216,17 @@ and bond positions equal release 1.2's. The SRAM clock pins lead their
 launching flops by 0.805 to 1.122 ns at slow, and the worst hold slack into
 an SRAM input is 0.394 ns at slow and 0.079 ns at fast.
 
+Rebuild after a refactor
+------------------------
+
+Commit e36a177 moves the insertion of a clock driver behind a net into one
+procedure of flow/setup.tcl, used by the trunk repeaters and the engine gate's
+driver. A clean clone with that change ran ``make gds`` (49 min on 8
+threads). Its placed, tree, routed and final databases are byte for byte
+those of the release build (6_final.odb md5 5088ea4…), and
+scripts/gds_layer_diff.py found no changed layer in its GDS, so every figure
+above holds for it.
+
 Not run
 -------
 

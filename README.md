@@ -35,9 +35,11 @@ run can be SIGNOFF PASS while it stands.
   1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
   then `make handoff`, the idle window and the `--release` run on that build.
-  The commits after 1332641 change no input of the flow. Of sign-off's inputs
-  they change the documents, runs/signoff.csv (as the record run wrote it)
-  and the reason text of the top-layer tool row.
+  Of the commits after 1332641, only e36a177 changes the flow, by sharing one
+  procedure between two scripts, and a clean clone of it rebuilt the same
+  final database byte for byte (run 18). Of sign-off's inputs, the others
+  change the documents, runs/signoff.csv (as the record run wrote it) and the
+  reason text of the top-layer tool row.
 - **Release 1.2**, commit 4f3bf06, tag v1.2 (run 17): revision 2 made in
   metal on the spares of a base. Its metal ECO stage (flow/eco_metal.tcl,
   scripts/eco_paths.tcl, scripts/gds_layer_diff.py with
@@ -159,10 +161,6 @@ Open:
 - The bench checks the two repairs at LANES = 32 only. Their failures on the
   release 1.2 RTL and passes on this RTL were also seen at LANES = 24, with a
   24-lane top and lock case that are not in the tree.
-- The engine gate's driver in flow/clock_detach.tcl repeats the shape of the
-  trunk repeater in flow/clock_cells.tcl (the duplicates tool). Sharing one
-  procedure through flow/setup.tcl would change a floorplan input of the
-  released layout, so it was left.
 
 ## Hand-off
 
