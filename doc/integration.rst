@@ -624,7 +624,8 @@ What sign-off did not run
   and density decks, fill on the whole die, with no marker counted. They have
   not been run on the release 1.1 layout. On the release 1.2 layout they
   passed in the same way (run record Release 1.2: metal revision from a
-  clean checkout). They have not yet been run on the release 1.3 layout.
+  clean checkout) and on the release 1.3 layout (run record Release 1.3: new
+  layout of the repaired RTL).
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no

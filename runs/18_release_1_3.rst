@@ -216,6 +216,25 @@ and bond positions equal release 1.2's. The SRAM clock pins lead their
 launching flops by 0.805 to 1.122 ns at slow, and the worst hold slack into
 an SRAM input is 0.394 ns at slow and 0.079 ns at fast.
 
+Extra DRC rules
+---------------
+
+``signoff run signoff/omegna_acq_extra_drc.toml --only drc -j 4``, which sets
+``decks.extra_rules``, from 13:23 to 15:54 (2 h 31 min), on the GDS and
+routed database of the working-tree layout of commit 1332641, copied into a
+clean clone. That layout is the release's: its routed database is the
+release build's byte for byte, and its GDS has no changed layer against the
+release build's. The run's lines::
+
+    PASS  drc          3 of 3 items passed, 9067 s
+            note: not counted: 883 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+Its items: 0 shapes of the database missing from the GDS, 0 cells differing
+between the GDS and the database, and "ran 863 KLayout rules, density" with
+drc_violations 0. The 883 bond-pad markers inside the kit's pad cells are
+the same that releases 1.0 and 1.2 showed. The extra rules, the fill rules
+and the density rules are met on the whole die of release 1.3.
+
 Rebuild after a refactor
 ------------------------
 

@@ -211,11 +211,11 @@ Area is standard-cell area without fillers.
      - Release 1.2: base and revision rebuilt byte for byte; SIGNOFF OPEN on the two tool rows; release run FAIL on those rows only, record 20 of 20; extra DRC rules pass (863 rules, 4 h 36 min); 34.26 mW busy, 2.50 mW idle
    * - :doc:`18 <18_release_1_3>` release 1.3
      - 1332641, clean checkout; first layout 63a2181
-     - Synthesis to GDS, sign-off, own checks, hand-off, idle window, release run
+     - Synthesis to GDS, sign-off, own checks, hand-off, idle window, release run, extra DRC
      - +0.229 (sign-off)
      - 0
      - +0.078 (sign-off)
      - 0
      - 0
      - 576,239
-     - Release 1.3: LOCK_TS flag and engine-busy repairs laid out anew; the first layout missed insertion (3.865 ns) and skew (0.788 ns) behind the engine gate, mended by a buf_16 after it; SIGNOFF OPEN on the top-layer tool row; 34.48 mW
+     - Release 1.3: LOCK_TS flag and engine-busy repairs laid out anew; the first layout missed insertion (3.865 ns) and skew (0.788 ns) behind the engine gate, mended by a buf_16 after it; SIGNOFF OPEN on the top-layer tool row; release run FAIL on that row only, record 20 of 20; extra DRC rules pass; 34.48 mW busy, 2.64 mW idle

@@ -34,7 +34,8 @@ run can be SIGNOFF PASS while it stands.
 - **Release 1.3**, run 18, figures from the clean-checkout build of commit
   1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
-  then `make handoff`, the idle window and the `--release` run on that build.
+  then `make handoff`, the idle window and the `--release` run on that build,
+  and the kit's extra DRC rules on the same layout.
   Of the commits after 1332641, only e36a177 changes the flow, by sharing one
   procedure between two scripts, and a clean clone of it rebuilt the same
   final database byte for byte (run 18). Of sign-off's inputs, the others
@@ -66,7 +67,7 @@ run can be SIGNOFF PASS while it stands.
 | Spares | 1% to 2% of cells, every register within 150 um of a complete cluster | 612 in 68 clusters, 13 used by the revision, worst 141.9 um | 594 (1.74%, 2.32% with ties) in 66 clusters, none used, worst 145.2 um | own script |
 | Equivalence, RTL | the synthesis and the RTL of the release | pass | pass | sign-off |
 | Routing, antennas | clean, no signal above Metal5 | 0 markers, 0 antennas | the same | sign-off, layers script |
-| LVS, DRC | clean | clean; extra rules pass (863 rules) | clean; extra rules not yet run | sign-off |
+| LVS, DRC | clean | clean; extra rules pass (863 rules) | clean; extra rules pass (863 rules, no marker counted) | sign-off |
 | Cells | about 30,000 | 34,666 at synthesis | 34,528 at synthesis | sign-off |
 | Cell area | | 572,614 um2 | 576,239 um2 | sign-off |
 | Search cost: core_clk cycles from the 40th (last) SCLK rising edge of the START write to status_irq rising on SEARCH_DONE, times LANES / 2^21, at DWELL 4 | at most 1.10 | 1.02 (66,954 cycles) | 1.02 (66,954 cycles) | sign-off bench |
@@ -93,8 +94,9 @@ Closed:
   without the sign-off helper, checked in a plain sta session by
   `make handoff` and in CI on broken copies; a new layout, SIGNOFF OPEN on
   the top-layer tool row alone, every own script passing, hand-off, idle
-  window, and the `--release` run, which fails on that row alone (29 checks
-  passed, lock, goals and record among them).
+  window, the `--release` run, which fails on that row alone (29 checks
+  passed, lock, goals and record among them), and the kit's extra DRC rules
+  on the same layout, which pass (863 rules, 2 h 31 min).
 - The engine clock gate's driver: the first layout of this RTL missed
   insertion (3.865 ns) and skew (0.788 ns) at slow behind an engine gate that
   drove 154 fF itself; a buf_16 after the gate mends it (run 18).
@@ -137,7 +139,7 @@ Closed:
   comparison and the hand-off SDC check.
 - CI: `make test` runs in three parallel sides; dry runs from clean clones
   with an empty HOME (.ci/run) passed for commit 1332641 (19 minutes) and
-  commit 3c1cedd (20 minutes) on this machine.
+  commits 3c1cedd (20 minutes) and a0624d1 (19 minutes) on this machine.
 
 Open:
 
@@ -155,9 +157,8 @@ Open:
   register-file proof, not by a chip-level run.
 - The sign-off mutant that inverts psum_buffer's read_last survives the bench
   and is proved unobservable (design review M1); it is listed, not killed.
-- The kit's extra DRC rules have no result yet on the release 1.3 layout
-  (a run takes about four and a half hours), and were not run on the
-  release 1.1 layout.
+- The kit's extra DRC rules were not run on the release 1.1 layout. They
+  passed on the layouts of releases 1.0, 1.2 and 1.3.
 - The bench checks the two repairs at LANES = 32 only. Their failures on the
   release 1.2 RTL and passes on this RTL were also seen at LANES = 24, with a
   24-lane top and lock case that are not in the tree.
