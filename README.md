@@ -26,13 +26,13 @@ Revisions). The flag behind LOCK_TS is latched with the lock results, so an
 ENG_RST at the lock decision no longer leaves the results latched with
 LOCK_TS at 0, and the engine reads busy until SEARCH_DONE is set, so a START
 that lands with SEARCH_DONE is refused instead of leaving SEARCH_DONE set
-through the new search. The hand-off SDCs read without any file of this
-machine. The ID still reads 0x0AC9_2002 (revision 2). Nothing is signed off:
+through the new search. The hand-off SDCs read with the hand-off's own files
+and the kit alone. The ID still reads 0x0AC9_2002 (revision 2). Nothing is signed off:
 the verdict is SIGNOFF OPEN on the top-layer tool row alone (see Open), and no
 run can be SIGNOFF PASS while it stands.
 
-- **Release 1.3**, run 18, figures from the clean-checkout build of commit
-  1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
+- **Release 1.3**, the commit that carries this README (tag v1.3), run 18.
+  Its figures come from the clean-checkout build of commit 1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
   then `make handoff`, the idle window and the `--release` run on that build,
   and the kit's extra DRC rules on the same layout.
