@@ -395,9 +395,9 @@ We bring the chip up in this order:
    (Capture and decimation).
 6. Write IRQ_EN and the search registers, then set START.
 
-ADC_RST is accepted only while the engine is idle. A write that sets it while
-the engine is busy leaves the bit clear and sets WRITE_IGNORED. A frame cut by
-a core reset performs no access.
+ADC_RST is accepted only while the engine is idle. A write of ADC_RST = 1
+while the engine is busy leaves the bit unchanged and sets WRITE_IGNORED. A
+frame cut by a core reset performs no access.
 
 
 Scan test

@@ -626,8 +626,8 @@ Resets
      - The bit counter and the shift register
      - 50 ns
 
-The ADC soft reset is accepted only while the engine is idle. A write that
-sets ADC_RST while the engine is busy leaves the bit clear and sets
+The ADC soft reset is accepted only while the engine is idle. A write of
+ADC_RST = 1 while the engine is busy leaves the bit unchanged and sets
 WRITE_IGNORED. ADC_CFG can be written only while ADC_RST is 1, so the ADC
 configuration is static whenever the front end runs.
 

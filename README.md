@@ -31,7 +31,7 @@ and the kit alone. The ID still reads 0x0AC9_2002 (revision 2). Nothing is signe
 the verdict is SIGNOFF OPEN on the top-layer tool row alone (see Open), and no
 run can be SIGNOFF PASS while it stands.
 
-- **Release 1.3**, the commit that carries this README (tag v1.3), run 18.
+- **Release 1.3**, commit ab07676, run 18.
   Its figures come from the clean-checkout build of commit 1332641: one `make signoff SIGNOFF_FLAGS=--record` (synthesis to GDS,
   sign-off and every own script, 76 min, SIGNOFF OPEN with 28 checks passed),
   then `make handoff`, the idle window and the `--release` run on that build,
@@ -40,14 +40,15 @@ run can be SIGNOFF PASS while it stands.
   procedure between two scripts, and a clean clone of it rebuilt the same
   final database byte for byte (run 18). Of sign-off's inputs, the others
   change the documents, runs/signoff.csv (as the record run wrote it) and the
-  reason text of the top-layer tool row.
-- **Release 1.2**, commit 4f3bf06, tag v1.2 (run 17): revision 2 made in
+  reason text of the top-layer tool row. The commits after ab07676 change
+  the documents alone.
+- **Release 1.2**, commit 4f3bf06 (run 17): revision 2 made in
   metal on the spares of a base. Its metal ECO stage (flow/eco_metal.tcl,
   scripts/eco_paths.tcl, scripts/gds_layer_diff.py with
   tests/flow/gds_layer_diff.sh, signoff/omegna_acq_rev2.toml) stays in the
   tree outside the build and CI, and runs with `make signoff` at that commit.
-- **Release 1.1**, commit 83730f9, tag v1.1 (run 14), and release 1.0, commit
-  5c2915a, tag v1.0. Each stays buildable: check out its commit and run
+- **Release 1.1**, commit 83730f9 (run 14), and release 1.0, commit
+  5c2915a. Each stays buildable: check out its commit and run
   `make signoff` there.
 
 | Target | Specification | Release 1.2 (run 17) | Release 1.3 (run 18) | Source |
@@ -106,7 +107,9 @@ Closed:
   integration notes, among them the VERIFY_EN read edge, the first SPI frame
   after a core reset (with the crossing's written reason), capture edge 0,
   SCLK high and low times, and design review V5, whose premise (BUSY falling
-  within a LOCK_TIME capture) cannot occur.
+  within a LOCK_TIME capture) cannot occur. The specification and
+  integration notes say that a write of ADC_RST = 1 while the engine is
+  busy leaves the bit unchanged, as the interface specification does.
 - Release 1.2 (run 17): revision 2 in metal on the spares of its base, the
   engine soft reset clearing LOCK and the ID reading revision 2, with the
   proof of the ENG_RST clear on the register file (`make formal-eng-rst`,
