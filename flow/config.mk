@@ -116,7 +116,7 @@ export SLEW_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/trunk_guides.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 
@@ -135,5 +135,5 @@ $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_DIR)/flow/,se
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pdn.tcl pad_straps.tcl)
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl channel_release.tcl scan_stitch.tcl spares.tcl spare_sites.py)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(addprefix $(PROJECT_DIR)/flow/,setup.tcl clock_detach.tcl clock.tcl layer_rc.tcl)
-$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(addprefix $(PROJECT_DIR)/flow/,route.tcl trunk_guides.tcl layer_rc.tcl)
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(addprefix $(PROJECT_DIR)/flow/,route.tcl route_pre.tcl macro_diodes.tcl trunk_guides.tcl layer_rc.tcl)
 $(FLOW_RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/detail_route.tcl

@@ -3,7 +3,8 @@
 # its wires at the RC of each sign-off corner (flow/eco_extract.tcl): max at
 # slow, min at fast. Each mode repairs slew, capacitance and hold; the
 # functional mode first buffers the SRAM pins that placement and global-route
-# estimates left over their limits. New cells are
+# estimates left over their limits. SRAM pins and the gates that SRAM outputs
+# drive get their diodes (flow/macro_diodes.tcl). New cells are
 # legalized among the placed ones, and every net that gained or lost a pin, or
 # whose cells moved, loses its wires and is listed for the ECO route
 # (flow/eco_route.tcl). Environment: ECO_IN and ECO_OUT (databases), ECO_MODE
@@ -149,8 +150,14 @@ if {$mode eq "func"} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
+
+# A buffer that the repair put after an SRAM output, or before an SRAM input,
+# needs its own diode.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes 60.0
 detailed_placement
 check_placement
+report_macro_diodes
 
 # CHANGED NETS
 set touched {}

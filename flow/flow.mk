@@ -60,7 +60,7 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
 .PHONY: eco
 eco: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_session.tcl eco_repair.tcl eco_check.tcl eco_route.tcl setup.tcl route.tcl layer_rc.tcl)
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_session.tcl eco_repair.tcl eco_check.tcl eco_route.tcl setup.tcl route.tcl macro_diodes.tcl layer_rc.tcl)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cd $(FLOW_RESULTS) && cp -p 1_* 2_* 3_* 4_* 5_1_* 5_2_* 5_3_* 5_route.sdc mem.json clock_period.txt $(ECO_RESULTS)/
@@ -200,4 +200,25 @@ own-checks:
 	scripts/scan_shift_sim.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \
 	  --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/scan_shift.log; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-checks || failed=1; \
 	exit $$failed
+
+# LAYOUT CHECKS
+# The kit's rules that sign-off leaves out on this die: the main and maximal
+# DRC decks on windows of the pad ring, straps and core ring, where the pads'
+# own cuts are read too, and the antenna ratios with the metal and gates
+# inside the macros, a diode counting only from the layer that joins it. The
+# two run side by side.
+.PHONY: layout-checks drc-cuts antenna-strict
+layout-checks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j2 drc-cuts antenna-strict
+
+drc-cuts:
+	mkdir -p $(OWN_OUT)
+	set -o pipefail; cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/drc_cuts.py --gds $(FINAL_GDS) --top omegna_acq \
+	  --out $(OWN_OUT)/drc_cuts --jobs 2 --threads 3 2>&1 | tee $(OWN_OUT)/drc_cuts.log
+
+antenna-strict:
+	mkdir -p $(OWN_OUT)
+	set -o pipefail; cd $(FLOW_ROOT) && scripts/antenna_strict.sh $(FINAL_GDS) omegna_acq $(OWN_OUT)/antenna 6 2>&1 \
+	  | tee $(OWN_OUT)/antenna_strict.log

@@ -92,9 +92,11 @@ proc joined {net bus} {
   return 0
 }
 
-# The widest stretch along the pad that is clear of other nets' wires.
+# The widest stretch along the pad that is clear of other nets' wires. The
+# clearance is TopMetal2's space beside a line wider than 5 um over a run of
+# more than 50 um, which the straps and the pads' own joins to the ring are.
 proc free_interval {layer side span along ring} {
-  set clearance [dbu 3.0]
+  set clearance [dbu 5.0]
   lassign $along low high
   set low [expr {$low + [dbu 5.0]}]
   set high [expr {$high - [dbu 5.0]}]
@@ -162,7 +164,8 @@ foreach {net_name master_name bus_pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPad
 
     # The bus is the pad's TopMetal1 pin shape nearest the core.
     set bus NULL
-    foreach geometry [[$inst findITerm $bus_pin] getGeometries] {
+    set geometries [[$inst findITerm $bus_pin] getGeometries]
+    foreach geometry $geometries {
       lassign $geometry layer rect
       if {[$layer getName] ne "TopMetal1"} {
         continue
@@ -174,6 +177,18 @@ foreach {net_name master_name bus_pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPad
       }
     }
     lassign $bus bus_x0 bus_y0 bus_x1 bus_y1
+
+    # The VDD pad's bus carries a TopMetal2 plate, joined by the pad's own
+    # TopVia2 array. A strap on TopMetal2 lands on the plate with no vias,
+    # since cuts of ours over that array would merge with the pad's.
+    set plate NULL
+    foreach geometry $geometries {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "TopMetal2" && [$rect xMin] >= $bus_x0 && [$rect xMax] <= $bus_x1
+          && [$rect yMin] >= $bus_y0 && [$rect yMax] <= $bus_y1} {
+        set plate [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
 
     set pad [$inst getBBox]
     if {$side in {west east}} {
@@ -188,6 +203,11 @@ foreach {net_name master_name bus_pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPad
       set span [list $y0 $y1]
       set layer [expr {$net_name eq "VDD" ? $top_metal2 : $top_metal1}]
       set along [list [$pad xMin] [$pad xMax]]
+    }
+    set on_plate [expr {$plate ne "NULL" && $layer eq $top_metal2}]
+    if {$on_plate} {
+      lassign $plate px0 py0 px1 py1
+      set along [expr {$side in {west east} ? [list $py0 $py1] : [list $px0 $px1]}]
     }
     if {[joined $net $bus]} {
       continue
@@ -208,7 +228,7 @@ foreach {net_name master_name bus_pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPad
     # Vias where the strap meets bus and ring on the other layer.
     lassign $strap sx0 sy0 sx1 sy1
     foreach target [list $bus [list [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]] target_layer [list $top_metal1 [$ring getTechLayer]] {
-      if {[$target_layer getName] eq [$layer getName]} {
+      if {[$target_layer getName] eq [$layer getName] || ($on_plate && $target eq $bus)} {
         continue
       }
       lassign $target tx0 ty0 tx1 ty1

@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring sits in the channel between the core and the pad cells and is
 # joined to the supply pads' core-side bus, which is the only feed.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+# The two rings stand 5 um apart, the space that TopMetal2 needs beside a line
+# wider than 5 um over a run of more than 50 um.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

@@ -45,6 +45,7 @@ done
 
 if tests/flow/spares.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 if tests/flow/handoff_sdc.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+if tests/antenna/run.sh; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
