@@ -20,3 +20,8 @@ to_ns = 993015
 [[goal]]
 figure = "power_mw"
 max = 44.07
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/peak_sort_ahead_equal.patch"
+fails = "bench"

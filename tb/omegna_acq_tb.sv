@@ -240,8 +240,8 @@ module omegna_acq_tb;
 
   // ADC STREAM
   // The stream is a list of segments: IDLE lines have adc_valid low, CASE lines come from the case's adc.hex, NOISE lines
-  // are valid random samples. A segment of -1 lines lasts until the list is replaced.
-  typedef enum int {IDLE, CASE, NOISE} source_t;
+  // are valid random samples and ZERO lines valid zero samples. A segment of -1 lines lasts until the list is replaced.
+  typedef enum int {IDLE, CASE, NOISE, ZERO} source_t;
   int plan_source [$];
   int plan_lines [$];
   bit plan_mark [$];
@@ -282,6 +282,7 @@ module omegna_acq_tb;
         case_line = case_line + 1;
       end
       NOISE: word = {1'b1, next_random()[15:0]};
+      ZERO: word = {1'b1, 16'h0000};
       default: word = 0;
     endcase
     if (plan_lines[0] > 0) plan_lines[0] = plan_lines[0] - 1;
@@ -1792,6 +1793,31 @@ module omegna_acq_tb;
     expect_reg("SEARCH_DROP of the first fill after the sweep", ADDR_SEARCH_DROP, 0);
     reg_write(ADDR_CTRL, CTRL_ENG_RST);
     reg_write(ADDR_CTRL, 0);
+
+    // PEAKS OF EQUAL ZERO CELLS
+    // Zero samples give 0 in every cell, and THRESHOLD 0 flags them all. Each cell then goes behind the kept ones,
+    // so the table holds the first eight offered (row 0 in FFT output order) and not an empty slot among them.
+    reg_write(ADDR_CTRL, CTRL_ADC_RST);
+    reg_write(ADDR_ADC_CFG, 32'h30);
+    reg_write(ADDR_SEARCH_CFG, 32'h0);
+    reg_write(ADDR_THRESHOLD, 32'h0);
+    reg_write(ADDR_STATUS, EVENTS);
+    reg_write(ADDR_IRQ_EN, SEARCH_DONE);
+    plan_clear();
+    plan_add(ZERO, SNAPSHOT + 200, 1);
+    plan_add(IDLE, -1);
+    adc_release(0);
+    wait_snapshot(0, BUF0_FULL);
+    search_start(0);
+    wait_irq("SEARCH_DONE of the zero stream", 100000);
+    wait_idle("the zero-stream search", 20);
+
+    case_name = "zero stream";
+    for (int n = 0; n < 8192; n++) case_grid[n] = 0;
+    check_grid(0, 1);
+    check_grid(511, 1);
+    derive_peaks(0);
+    check_derived_peaks("zero stream at THRESHOLD 0");
   endtask
 
   // BUFFERS
