@@ -2,9 +2,9 @@
 """Runs the kit's main and maximal DRC decks on windows cut out of the chip GDS.
 
 Sign-off runs the main rules over the whole die but reads no cut inside a pad
-cell, and it leaves the maximal deck out at this size. The windows hold the
-pad ring, the supply straps and the core ring on every side, where the pads'
-own vias meet ours. Usage:
+cell, and it leaves the maximal deck and the recommended rules out at this
+size. The windows hold the pad ring, the supply straps and the core ring on
+every side, where the pads' own vias meet ours. Usage:
 
     drc_cuts.py --gds FILE --top CELL --out DIR [--jobs N] [--threads N]
 
@@ -13,7 +13,6 @@ DRC CUTS FAIL. A deck that does not finish fails.
 """
 
 import argparse
-import glob
 import os
 import subprocess
 import sys
@@ -22,10 +21,14 @@ from concurrent.futures import ThreadPoolExecutor
 import klayout.db as db
 import klayout.rdb as rdb
 
+# The kit's decks, and the project's TM2.bR, which the main deck as written
+# does not report in KLayout 0.30.
 DECKS = {
     "main": "ihp-sg13g2.drc",
     "maximal": "rule_decks/sg13g2_maximal.drc",
+    "tm2_wide": None,
 }
+OWN_DECKS = {"tm2_wide": "tm2_wide_space.drc"}
 
 # WINDOWS
 # Each side from the pad cells' outer edge to 2 um short of the core, over the
@@ -43,28 +46,6 @@ CUT_MARGIN = 1.0
 # themselves, as sign-off notes for the whole die; these are listed, not
 # counted.
 NOTED_RULES = ("Pad.fR",)
-
-# A marker that a deep run keeps inside a kit cell, with no context variant,
-# lies in the kit's own layout (the SRAMs break some front-end rules by
-# themselves), which sign-off takes as given. It is listed, not counted.
-KIT_LIBRARIES = [
-    "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
-    "ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
-    "ihp-sg13g2/libs.ref/sg13g2_sram/gds/*.gds",
-]
-
-
-def kit_cell_names():
-    names = set()
-    for pattern in KIT_LIBRARIES:
-        paths = glob.glob(os.path.join(os.environ["PDK_ROOT"], pattern))
-        if not paths:
-            sys.exit(f"DRC CUTS FAIL: no kit library at {pattern}")
-        for path in paths:
-            library = db.Layout()
-            library.read(path)
-            names.update(cell.name for cell in library.each_cell())
-    return names
 
 
 def windows(die):
@@ -89,13 +70,24 @@ def cut(layout, top, box, path):
 def run_deck(kit_drc, deck, gds, cell, out, name, threads):
     report = os.path.join(out, f"{name}_{deck}.lyrdb")
     log = os.path.join(out, f"{name}_{deck}.log")
+    if os.path.exists(report):
+        os.remove(report)
+    if deck in OWN_DECKS:
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), OWN_DECKS[deck])
+    else:
+        script = os.path.join(kit_drc, DECKS[deck])
     command = [
-        "klayout", "-b", "-r", os.path.join(kit_drc, DECKS[deck]),
+        "klayout", "-b", "-r", script,
         "-rd", f"input={gds}", "-rd", f"topcell={cell}", "-rd", f"report={report}",
         "-rd", f"log={log}", "-rd", f"threads={threads}", "-rd", "run_mode=deep",
     ]
-    with open(os.path.join(out, f"{name}_{deck}.out"), "w") as stdout:
+    output = os.path.join(out, f"{name}_{deck}.out")
+    with open(output, "w") as stdout:
         status = subprocess.run(command, stdout=stdout, stderr=subprocess.STDOUT).returncode
+    # KLayout exits 0 when the report cannot be written.
+    with open(output) as stdout:
+        if any(line.startswith("ERROR") for line in stdout):
+            status = status or 1
     return name, deck, status, report
 
 
@@ -168,7 +160,6 @@ def main():
         results = list(pool.map(lambda job: run_deck(*job), jobs))
 
     # MARKERS
-    kit_names = kit_cell_names()
     failed = False
     counted = 0
     for name, deck, status, report in sorted(results):
@@ -184,12 +175,8 @@ def main():
             if not items:
                 continue
             rule = category.name()
-            real, at_cut, in_kit = [], 0, 0
+            real, at_cut = [], 0
             for item in items:
-                cell = database.cell_by_id(item.cell_id())
-                if cell.name().split("$")[0] in kit_names and not cell.variant():
-                    in_kit += 1
-                    continue
                 boxes = marker_boxes(item)
                 transforms = placements(database, item.cell_id(), top_id)
                 if not boxes or not transforms:
@@ -207,9 +194,8 @@ def main():
                         real.append(box)
             noted = rule.startswith(NOTED_RULES)
             places = "; ".join(f"({b.center().x:.2f}, {b.center().y:.2f})" for b in real[:3])
-            verdict = "noted" if noted else ("FAIL" if real else "not counted")
-            print(f"{name} {deck} {rule}: {len(real)} markers, {at_cut} at the cut, {in_kit} inside kit cells, "
-                  f"{verdict} {places}")
+            verdict = "noted" if noted else ("FAIL" if real else "cut only")
+            print(f"{name} {deck} {rule}: {len(real)} markers, {at_cut} at the cut, {verdict} {places}")
             if real and not noted:
                 counted += len(real)
                 failed = True
