@@ -933,6 +933,26 @@ join the TopMetal1 straps above. The TopMetal1 pattern leaves a 91 um channel
 between strap pairs, centred on the clock spine 30 um inside the west core
 edge. The static drop limit is 3% of 1.2 V (36 mV) per rail.
 
+The VDD and VSS rings stand 5 um apart, and each strap from a supply pad to
+its ring keeps 5 um from the other net, since TopMetal2 needs that space
+beside a line wider than 5 um over a run of more than 50 um. A TopMetal2
+strap lands on the VDD pad's own TopMetal2 plate and adds no cut there,
+because the pad joins the plate to its bus with TopVia2 cuts of its own.
+
+Antenna diodes
+--------------
+
+The SRAM abstracts carry no metal or gate area of the macro itself, so the
+router's antenna check cannot see the SRAM's wire on an input pin or the
+gates that an SRAM output reaches before its driver is joined. A diode
+(sg13g2_antennanp) is therefore placed beside every SRAM input pin and beside
+every gate that an SRAM output drives, before global routing, and again for
+the buffers that the post-route repairs add. Legalizing moves a diode out of
+the SRAM halo, up to about 50 um from its pin. The routed GDS is checked with
+the kit's antenna deck changed so that a diode counts only on the layers that
+join it, with the metal and gates inside the macros read, and a cumulative
+metal ratio above 220 against the limit of 200 fails.
+
 Clock trees
 -----------
 

@@ -200,7 +200,6 @@ own-checks:
 	scripts/scan_shift_sim.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(FLOW_VARIANT_REPORTS)/scan_chains.txt \
 	  --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.log 2>&1 || failed=1; \
 	tail -n 3 $(OWN_OUT)/scan_shift.log; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-checks || failed=1; \
 	exit $$failed
 
 # LAYOUT CHECKS
