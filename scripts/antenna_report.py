@@ -70,6 +70,9 @@ for net in sorted(nets.values(), key=lambda net: sorted(net["rules"])):
         stands += 1
         print(f"stands: {first} {ratio:.1f} against {METAL_LIMIT:.0f}, {place}")
 
+# The deck reports only nets at or above a limit, so with no marker there is
+# no worst ratio to give.
+worst_text = f"worst metal ratio {worst:.1f}" if nets else "no net at or above a limit"
 print(f"ANTENNA STRICT {'FAIL' if failed else 'PASS'}: {failed} nets over, {stands} between "
-      f"{METAL_LIMIT:.0f} and {METAL_STANDS:.0f}, worst metal ratio {worst:.1f}")
+      f"{METAL_LIMIT:.0f} and {METAL_STANDS:.0f}, {worst_text}")
 sys.exit(1 if failed else 0)
