@@ -24,31 +24,8 @@ proc macro_diodes {{reach_um 12.0}} {
     }
   }
 
-  # TARGET PINS
-  set targets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        lappend targets [list $net $iterm]
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set master [[$load getInst] getMaster]
-          if {$load ne $iterm && [$load isInputSignal] && ![$master isBlock] && $master ne $diode_master} {
-            lappend targets [list $net $load]
-          }
-        }
-      }
-    }
-  }
-
   # DIODES
+  set targets [macro_diode_targets $diode_master]
   set added {}
   set count 0
   set half_width [expr {[$diode_master getWidth] / 2}]
@@ -86,14 +63,10 @@ proc macro_diodes {{reach_um 12.0}} {
   return [lsort -unique $added]
 }
 
-# Distance from each SRAM pin or driven gate to the nearest diode of its net,
-# after legalization.
-proc report_macro_diodes {} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set worst 0
-  set missing 0
-  foreach inst [$block getInsts] {
+# SRAM input pins, and the gates that SRAM outputs drive, each with its net.
+proc macro_diode_targets {diode_master} {
+  set targets {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
@@ -102,35 +75,44 @@ proc report_macro_diodes {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set pins {}
       if {[$iterm isInputSignal]} {
-        set pins [list $iterm]
+        lappend targets [list $net $iterm]
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set master [[$load getInst] getMaster]
           if {$load ne $iterm && [$load isInputSignal] && ![$master isBlock] && $master ne $diode_master} {
-            lappend pins $load
+            lappend targets [list $net $load]
           }
         }
       }
-      foreach pin $pins {
-        lassign [$pin getAvgXY] found x y
-        set nearest {}
-        foreach other [$net getITerms] {
-          if {[[$other getInst] getMaster] eq $diode_master} {
-            lassign [$other getAvgXY] found dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$nearest eq {} || $distance < $nearest} {
-              set nearest $distance
-            }
-          }
-        }
-        if {$nearest eq {}} {
-          incr missing
-        } elseif {$nearest > $worst} {
-          set worst $nearest
+    }
+  }
+  return $targets
+}
+
+# Distance from each SRAM pin or driven gate to the nearest diode of its net,
+# after legalization.
+proc report_macro_diodes {} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set worst 0
+  set missing 0
+  foreach target [macro_diode_targets $diode_master] {
+    lassign $target net pin
+    lassign [$pin getAvgXY] found x y
+    set nearest {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $diode_master} {
+        lassign [$other getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
         }
       }
+    }
+    if {$nearest eq {}} {
+      incr missing
+    } elseif {$nearest > $worst} {
+      set worst $nearest
     }
   }
   puts [format "SRAM pin diodes: %d pins without a diode, farthest diode %.1f um" $missing [microns $worst]]
