@@ -7,14 +7,22 @@ pinout of the previous part. The core runs at 100 MHz from the core_clk pad.
 The ADC writes samples on its own forwarded clock, and the host reaches the
 registers over SPI.
 
-These notes are for releases 1.2 and 1.3. Figures marked release 1.3 come
-from the clean-checkout build of commit 1332641, recorded in the run record
-Release 1.3: new layout of the repaired RTL. Its sign-off verdict is SIGNOFF
-OPEN: every check passed except the top-layer check, which counts the
-TopMetal2 bond pads of the signal ports as wires and is held open as a fault
-of the sign-off tool. The chip is therefore not signed off, since only SIGNOFF
-PASS counts. The pad list and the SRAM clock table in this folder come from
-that build.
+These notes are for releases 1.2 to 1.4. Figures marked release 1.4 come
+from the build recorded in the run record Release 1.4: pad straps, ring
+spacing and SRAM pin diodes, and those marked release 1.3 from the
+clean-checkout build of commit 1332641 (run record Release 1.3: new layout of
+the repaired RTL). The sign-off verdict of both is SIGNOFF OPEN: every check
+passed except the top-layer check, which counts the TopMetal2 bond pads of
+the signal ports as wires and is held open as a fault of the sign-off tool.
+The chip is therefore not signed off, since only SIGNOFF PASS counts. The pad
+list and the SRAM clock table in this folder come from the release 1.4
+build.
+
+Release 1.4 is a new layout of the release 1.3 RTL. The VDD pad straps, the
+spacing of the core rings and an antenna diode at every SRAM pin and every
+gate that an SRAM output drives are changed (specification, Power grid and
+Antenna diodes). Die, pinout, pad ring, supplies, clocks, board timing, scan
+and the ID are those of release 1.3.
 
 Release 1.3 is a new layout of the same die, pinout and pad ring, with the RTL
 of release 1.2 and two repairs in the register file (Status outputs below).
@@ -209,34 +217,34 @@ and SRAM clock pin:
    :header-rows: 1
 
    * - Figure
+     - Slow, release 1.4
+     - Fast, release 1.4
      - Slow, release 1.3
      - Fast, release 1.3
-     - Slow, release 1.2
-     - Fast, release 1.2
      - Limit
    * - Insertion, func
+     - 3.225 ns
+     - 1.359 ns
      - 3.219 ns
      - 1.354 ns
-     - 3.244 ns
-     - 1.340 ns
      - 3.5 ns
    * - Insertion, scan modes
+     - 3.305 ns
+     - 1.447 ns
      - 3.307 ns
-     - 1.453 ns
-     - 3.300 ns
      - 1.453 ns
      - 3.5 ns
    * - Skew, func
+     - 0.398 ns
+     - 0.181 ns
      - 0.384 ns
      - 0.176 ns
-     - 0.349 ns
-     - 0.154 ns
      - 0.6 ns
    * - Skew, scan modes
+     - 0.478 ns
+     - 0.269 ns
      - 0.471 ns
      - 0.275 ns
-     - 0.405 ns
-     - 0.267 ns
      - 0.6 ns
 
 The clock uncertainty in every mode is 300 ps for setup and 50 ps for hold.
@@ -405,8 +413,8 @@ Scan test
 
 Four chains cover every flop of the three domains. They were stitched after
 placement, with a lockup latch wherever a chain passes between clock branches.
-The counts below are those of the chain reports of the release 1.1 and 1.3
-layouts, which agree.
+The counts below are those of the chain reports of the release 1.1, 1.3 and
+1.4 layouts, which agree.
 Every clock gate passes the clock while test_mode is high, so every flop is
 clocked in shift and capture.
 
@@ -531,8 +539,9 @@ the 16 core supply pads as the only sources.
    :header-rows: 1
 
    * - Figure
-     - Search (busy), release 1.3
-     - Idle, release 1.3
+     - Search (busy), release 1.4
+     - Idle, release 1.4
+     - Search / idle, release 1.3
      - Search / idle, release 1.2
      - Search / idle, release 1.1
      - Search / idle, release 1.0
@@ -543,10 +552,12 @@ the 16 core supply pads as the only sources.
      - the same windows
      - the same windows
      - the same windows
+     - the same windows
      -
    * - Core power
-     - 34.48 mW
-     - 2.64 mW
+     - 34.49 mW
+     - 2.63 mW
+     - 34.48 / 2.64 mW
      - 34.26 / 2.50 mW
      - 34.21 / 2.48 mW
      - 51.85 / 5.90 mW
@@ -554,13 +565,15 @@ the 16 core supply pads as the only sources.
    * - Supply current at 1.2 V
      - 28.7 mA
      - 2.2 mA
+     - 28.7 / 2.2 mA
      - 28.6 / 2.1 mA
      - 28.5 / 2.1 mA
      - 43.2 / 4.9 mA
      -
    * - Static IR drop, worse rail
-     - 3.61 mV (0.30%)
-     - 1.18 mV (0.10%)
+     - 3.63 mV (0.30%)
+     - 1.20 mV (0.10%)
+     - 3.61 mV (0.30%) / 1.18 mV (0.10%)
      - 3.30 mV (0.28%) / 1.24 mV (0.10%)
      - 3.34 mV (0.28%) / 1.02 mV (0.09%)
      - 4.69 mV (0.39%) / 1.69 mV (0.14%)
@@ -569,7 +582,7 @@ the 16 core supply pads as the only sources.
 The supplies and the board's decoupling should be sized for the busy current.
 The engine clock gate opens at the accepted START and closes once the search
 is done (specification, Clock gating), so the load steps between the idle and
-busy currents, about 26 mA in releases 1.1 to 1.3; no run has measured the current's
+busy currents, about 26 mA in releases 1.1 to 1.4; no run has measured the current's
 transient at those steps. Averaged over the whole workload
 run of release 1.0, which is mostly SPI traffic with the engine idle, the
 power was 7.76 mW, the figure that release 1.0 first gave; that average was
@@ -625,7 +638,17 @@ What sign-off did not run
   not been run on the release 1.1 layout. On the release 1.2 layout they
   passed in the same way (run record Release 1.2: metal revision from a
   clean checkout) and on the release 1.3 layout (run record Release 1.3: new
-  layout of the repaired RTL).
+  layout of the repaired RTL). On the release 1.4
+  layout their run had not ended when these notes were written.
+- The kit's maximal deck and the main deck's recommended rules, which
+  sign-off leaves out. The project runs both on four windows of the pad
+  ring, pad straps and core ring, with its own form of TM2.bR, and they
+  pass on release 1.4 (scripts/drc_cuts.py). They have not been run on the
+  core.
+- Antennas with the metal and gates inside the SRAMs and pads, which
+  sign-off does not see. The project runs the kit's antenna deck with a
+  diode counted only from the layers that join it on the whole GDS, and on
+  release 1.4 no net reaches the limit of 200 (scripts/antenna_strict.sh).
 - The routing top-layer check. It stands as a tool row in the pending list,
   because the check counts the TopMetal2 bond pads of the 36 signal ports as
   wiring above TopMetal1. The bond pads are TopMetal2 by construction, and no
@@ -636,5 +659,5 @@ What sign-off did not run
   release 1.3 layout the check passes.
 
 The electrical items that run 07 left open at the psum SRAM pins (slew and
-capacitance at the slow corner) are met in releases 1.1 to 1.3, in every
+capacitance at the slow corner) are met in releases 1.1 to 1.4, in every
 mode at both corners (28 of 28 items).

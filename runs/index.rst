@@ -219,3 +219,13 @@ Area is standard-cell area without fillers.
      - 0
      - 576,239
      - Release 1.3: LOCK_TS flag and engine-busy repairs laid out anew; the first layout missed insertion (3.865 ns) and skew (0.788 ns) behind the engine gate, mended by a buf_16 after it; SIGNOFF OPEN on the top-layer tool row; release run FAIL on that row only, record 20 of 20; extra DRC rules pass; 34.48 mW busy, 2.64 mW idle
+   * - :doc:`19 <19_release_1_4>` release 1.4
+     - d738181, clean checkout; checks at c1af370
+     - Synthesis to GDS, sign-off, own checks, DRC windows, strict antenna check, hand-off, idle window, release run, extra DRC
+     - +0.308 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 585,839
+     - Release 1.4: VDD pad straps on the pads' TopMetal2 plate, rings 5 um apart, 1,742 SRAM pin diodes; DRC windows and strict antenna check pass; SIGNOFF OPEN on the top-layer tool row; 34.49 mW busy, 2.63 mW idle
