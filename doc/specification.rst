@@ -948,7 +948,8 @@ gates that an SRAM output reaches before its driver is joined. A diode
 (sg13g2_antennanp) is therefore placed beside every SRAM input pin and beside
 every gate that an SRAM output drives, before global routing, and again for
 the buffers that the post-route repairs add. Legalizing moves a diode out of
-the SRAM halo, up to about 50 um from its pin. The routed GDS is checked with
+the SRAM halo, up to about 50 um from its pin before routing and up to about
+60 um after the repairs. The routed GDS is checked with
 the kit's antenna deck changed so that a diode counts only on the layers that
 join it, with the metal and gates inside the macros read, and a cumulative
 metal ratio above 220 against the limit of 200 fails.

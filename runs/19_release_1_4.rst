@@ -201,6 +201,18 @@ the same build, with runs/signoff.csv as the record run had written it
 
 The top-layer tool row is its only failing item, as on releases 1.2 and 1.3.
 
+Rebuild after a refactor
+------------------------
+
+Commit 2e21f1f makes macro_diodes and report_macro_diodes share one list of
+target pins, in the same order. ``make gds`` in a clean clone of it (90 min
+on 8 threads beside the extra DRC run and a CI dry run) gave the same
+synthesis, floorplan, placed, tree, global-route, routed, ECO and final
+databases as the release build, byte for byte (6_final.odb md5 db322970e7ad…),
+and the same final DEF and netlist. scripts/gds_layer_diff.py found no
+changed layer between the two GDS files with seal ring and fill, so every
+figure above holds for it.
+
 Extra DRC rules
 ---------------
 

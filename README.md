@@ -53,7 +53,11 @@ stands.
   SIGNOFF_FLAGS=--record` (SIGNOFF OPEN with 29 checks passed), `make
   own-checks`, both layout checks, `make handoff`, the idle window, the
   `--release` run and the kit's extra DRC rules. No single `make signoff`
-  from a clean checkout of the final commit was run.
+  from a clean checkout of the final commit was run. Of the later commits,
+  only 2e21f1f changes the flow, by sharing one list of target pins between
+  the two diode procedures, and a clean clone of it rebuilt the same final
+  database byte for byte, with no changed layer in its GDS (run 19). The
+  others change the documents and a report line of the antenna script.
 - **Release 1.3**, commit ab07676 (run 18), from the clean-checkout build of
   commit 1332641.
 - **Release 1.2**, commit 4f3bf06 (run 17): revision 2 made in
@@ -183,8 +187,8 @@ Closed:
   floorplan) and the strict antenna check (on the drawn case in CI).
 - CI: `make test` runs in three parallel sides; dry runs from clean clones
   with an empty HOME (.ci/run) passed for commit 1332641 (19 minutes),
-  commits 3c1cedd (20 minutes) and a0624d1 (19 minutes), and commit c3f660e
-  (37 minutes, beside the release run and the extra DRC run) on this
+  commits 3c1cedd (20 minutes) and a0624d1 (19 minutes), and commits c3f660e
+  (37 minutes) and 2e21f1f (34 minutes), each beside other runs, on this
   machine.
 
 Open:
