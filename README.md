@@ -188,8 +188,9 @@ Closed:
 - CI: `make test` runs in three parallel sides; dry runs from clean clones
   with an empty HOME (.ci/run) passed for commit 1332641 (19 minutes),
   commits 3c1cedd (20 minutes) and a0624d1 (19 minutes), and commits c3f660e
-  (37 minutes) and 2e21f1f (34 minutes), each beside other runs, on this
-  machine.
+  (37 minutes), 2e21f1f (34 minutes) and 6bf983c (31 minutes), each beside
+  other runs, on this machine. The commits after 6bf983c change the
+  documents alone.
 
 Open:
 
